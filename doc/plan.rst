@@ -1,0 +1,298 @@
+Rockport-OFE specification
+==========================
+
+Rockport-OFE computes dense optical flow for twelve 1920x1080 cameras at 120
+frames/s (3.0 Gpixel/s) in ASAP7 at 1.06 GHz. Each pixel gets one gradient pass
+against the previous frame, warped by a predicted flow, followed by a
+Lucas-Kanade increment and a per-pixel Kalman update in a 19-bit short float.
+The posterior is reduced to 2x2 blocks of 32 bits and streamed out, and the
+fabric returns it one frame later as the prior field. The gradient method is
+that of the paper "Superpipelined high-performance optical-flow computation
+architecture" (sections 2 and 3.1), and the short float is the 19-bit format
+of its stage S4 (section 3.3).
+
+The block is hierarchical. The top level ``ofe_top`` holds four copies of one
+hardened strip partition ``ofe_strip``, placed as ``u_strip0`` to ``u_strip3``
+from left to right. These two names are the sign-off levels. Every value that
+reaches an output is defined in :doc:`arithmetic`, every port and register in
+:doc:`interface`, and the partition's pipeline in :doc:`microarchitecture`.
+
+Rates
+-----
+
+A copy processes the 512 columns of its window (480 own columns and a halo of
+16 on each side) at one pixel per cycle, so four copies give
+4 x 480 / 512 = 3.75 output pixels per cycle before stalls. The cameras need
+3.0e9 / 1.06e9 = 2.83 pixels per cycle, and the specification asks for at
+least 3.2 sustained.
+
+The sustained figure counts every cycle of a stream of full-height frames,
+because a frame cannot start before the previous one has finished. A frame
+of 1080 rows takes 1084 row passes of at least 512 cycles (555,008 cycles),
+six lead rows in which only the previous-frame window fills (about 1,440
+cycles at one beat per cycle), the pipeline drain and the last block row's
+240 output beats. That is about 557,000 cycles, or 3.72 pixels per cycle
+before stalls, which leaves 14% of the cycles for stalls from fetch misses,
+ring conflicts and scatter backpressure. The testbench measures the row time
+and the frame overhead separately on short frames and combines them for 1080
+rows (:doc:`testbench`).
+
+The scatter queue depth (8 to 32 entries, 16 planned) is the sizing
+parameter; the first synthesis sets it and the sustained rate follows it.
+
+Strip partition
+---------------
+
+Data enters at the bottom edge and moves up through the pipeline. Every
+partition port is registered inside the partition next to its pin.
+
+=============  ===============================================================
+unit           function
+=============  ===============================================================
+front end      5-tap smoothing and derivative kernels give Ix and Iy; It is the
+               current pixel minus the previous frame sampled bilinearly at
+               the predicted flow
+tensor         sums of Ix2, IxIy, Iy2, IxIt and IyIt over a 5x5 window
+solve          one incremental Lucas-Kanade solve in the short float, with the
+               determinant as the reliability test
+Kalman         per-pixel update of the block's prediction by the increment
+reduction      mean of two horizontally adjacent posteriors into a half-block
+scatter        forward warp of the prior field into the prediction ring, with
+               occlusion arbitration and the neighbour exchange
+=============  ===============================================================
+
+Row timing fixes the memory sizes. Current row ``yin`` gives gradient row
+``yg = yin - 2`` and tensor and output row ``yt = yg - 2``. Vertical prediction
+is bounded to 6 rows and horizontal prediction to 8 columns, so the bilinear
+fetch for row ``yg`` reads previous-frame rows ``yg - 6`` to ``yg + 7``. The
+previous-frame lane of the pixel stream leads the current lane by six rows,
+so when row ``yin`` arrives the window holds rows ``yin - 9`` to ``yin + 6``,
+exactly the 16 rows that the fetch needs plus the row being written.
+
+The fetch is decoupled from the interpolation. The ring word that the warp
+reads gives the prediction for the next eight pixels, so fetch addresses run
+eight pixels ahead, and each row of the bilinear pair keeps a current and a
+next word. A window memory then needs at most four reads per eight pixels and
+one write per sixteen, which fits its single port.
+
+A gradient row stores Ix, Iy and It as signed 8-bit values at half scale,
+saturated, because the line-buffer word has 24 bits for the three and It alone
+spans 9 bits. The paper's derivative stages use 9 bits (section 3.3); the cost
+of the narrower store is measured by the model in :doc:`accuracy`.
+
+Memories
+--------
+
+All 30 memories are ``fakeram_256x128`` (256 words of 128 bits, one port, 218
+ps access in its typical-only view), each behind the wrapper
+``ofe_sram_256x128``. The single port decides every access pattern.
+
+=====  ======================  ===================================  ==================================
+level  instances               contents                             accesses
+=====  ======================  ===================================  ==================================
+strip  ``u_linebuf/u_mem0, 1``  four image rows and four gradient   one read and one write a cycle,
+                               rows, one column a word, even        alternating between the two
+                               columns in 0
+strip  ``u_prevwin/u_mem0, 1``  16 previous-frame rows of 512        look-ahead reads, the incoming row
+                               columns, 16 pixels a word, even      written in idle cycles
+                               rows in 0
+strip  ``u_ring/u_mem0, 1``     eight block rows of 256 blocks,      warp reads, Kalman reads and
+                               four blocks a word, even block       clears, scatter read-modify-write
+                               rows in 0
+top    ``u_rowdist/u_mem0, 1``  one 1920-pixel row each, current    written at the stream rate, read
+                               and previous lanes                   by the four copies
+top    ``u_priordist/u_mem0,    one 960-block row of the prior      written at the stream rate, read
+       1``                     field each                           twice by each copy
+top    ``u_postmerge/u_mem0,    upper half-blocks of one block       see the posterior merge
+       1``                     row, finished blocks of one row
+=====  ======================  ===================================  ==================================
+
+Every strip memory is full, so a copy reduces along the row only, and the
+posterior merge at the top completes each 2x2 block against the stored
+upper half-block.
+
+Prediction ring schedule
+------------------------
+
+Time is divided into periods of two pixel rows (one block row). In period
+``n`` the warp reads block row ``n``, the Kalman stage reads block row ``n - 1``
+on its even pixel row and reads and clears it on its odd pixel row, and the
+scatter walks source row ``n + 4`` of the prior field. A source block lands up
+to three block rows up or down, so source row ``n + 4`` writes rows ``n + 1`` to
+``n + 7``. With rows ``n`` and ``n - 1`` that is nine rows, one more than the
+ring holds, and row ``n + 7`` shares its slot with row ``n - 1``.
+
+Admission is decided by the slot. A ring word is open for block row ``r`` once
+the copy's own Kalman stage has cleared row ``r - 8`` at that word, or when row
+``r - 8`` lies above the image. Every write, from the copy or from a neighbour
+and in either walk, waits until its word is open. A word that was just
+cleared is known to be empty, so a write to it needs no read.
+
+The scatter walks each source row twice. The first walk, early in the
+period, writes rows ``n + 1`` to ``n + 6``; the second writes row ``n + 7`` as the
+Kalman stage clears it, and may run into the next period. The scatter queue
+holds the copy's own entries, each exchange link has its own receive buffer
+with credits, and both issue the oldest entry whose word is open and whose
+memory is free.
+
+Destinations within 16 columns of a strip boundary belong to both windows
+and are sent to the neighbour as well. Each exchange entry carries its
+destination block row, and each link carries entries in order with an
+end-of-walk marker after each walk of each source row. A copy starts period
+``n + 1`` only after its own first walk of row ``n + 4`` is written, both
+neighbours' first-walk markers for that row have arrived, and every entry for
+row ``n + 1`` is written. This keeps neighbours within one period of each
+other and bounds the receive buffers. At frame start, periods -4 to -1 walk
+source rows 0 to 3 (the preload).
+
+After a core reset every ring word is written empty, and the Kalman stage
+clears every row it retires, so the ring is empty at every frame boundary.
+The protocol is model-checked in :doc:`protocol`.
+
+Top
+---
+
+=================  ==========================================================
+unit               function
+=================  ==========================================================
+row distributor    ping-pong row buffer; each copy reads its 512-column window,
+                   and columns outside the image repeat the edge column
+prior distributor  ping-pong block-row buffer; each copy reads its 240 blocks
+                   twice, and a buffer is refilled only after every copy has
+                   finished both walks
+scatter exchange   one relay register per direction between neighbouring
+                   copies, in the channel between them, with credit return
+posterior merge    upper half-blocks into buffer 0; lower half-blocks joined
+                   with them into finished blocks in buffer 1, which streams
+                   out in raster order during the next even row; a copy's
+                   ``post_ready`` is held low while its next write would land
+                   on a word not yet sent
+registers          AXI4-Lite register bank on ``axil_clk``, with core-domain
+                   shadows loaded at each frame start
+clocking and test  clock muxes to copies 1 to 3, reset synchronizers,
+                   test-mode bypasses, scan head and tail flops
+=================  ==========================================================
+
+The exchange path is the copy's output register, the relay register, the
+neighbour's input register and its queue write: four cycles without
+contention.
+
+Clocks and modes
+----------------
+
+=========  ======================  ===============================================
+mode       case analysis           clocks
+=========  ======================  ===============================================
+func       test_mode 0, scan_en 0  ``core_clk`` on ``clk``, 943 ps; ``axil_clk`` on
+                                   ``axil_clk``, 1886 ps, generated from
+                                   ``core_clk`` by division by two, edge-aligned
+shift      test_mode 1, scan_en 1  ``shift_clk0`` on ``clk`` and ``shift_axil_clk`` on
+                                   ``axil_clk``, 5 ns rising at 0; ``shift_clk1``
+                                   to ``shift_clk3`` on ``scan_clk1`` to 3, 5 ns
+                                   rising at 1.25, 2.5 and 3.75 ns
+capture    test_mode 1, scan_en 0  as func (launch-off-capture at speed)
+=========  ======================  ===============================================
+
+Uncertainty is 28 ps for setup (100 ps in shift) and 8 ps for hold. Every mode
+is signed off at SS (0.63 V, 100 C) and FF. Inside the partition the clock is
+``core_clk`` in func and capture and ``shift_clk`` in shift, on its ``clk``
+port. Each of copies 1 to 3 is clocked through a clock mux (``ofe_clock_mux``)
+that selects ``scan_clk1`` to 3 while ``test_mode`` and ``scan_en`` are both high;
+copy 0 and the top shift on ``clk``. Paths between ``axil_clk`` and
+``core_clk`` are timed as synchronous.
+
+All flops use synchronous resets, because ASAP7's scan flops have no
+asynchronous reset. Each reset port passes through a two-flop synchronizer
+(``ofe_sync``) and a registered distribution tree, and test mode bypasses the
+synchronizer. What a reset of each domain does alone is in :doc:`interface`.
+
+Test
+----
+
+Every flop is a scan flop, and clock gates (``ofe_clock_gate`` on
+``ICGx1_ASAP7_75t_R``) take ``scan_en`` on their test enable. Each copy has 7
+chains and the top 4, and the chains of one level differ in length by at most
+10%. Chains are stitched by placement after the first global placement. A top
+chain that crosses between ``axil_clk`` and ``clk`` flops gets a lockup latch.
+
+Each copy chain has a head flop and a tail flop at the top, on ``clk``, placed
+beside the copy's scan pins. The long route between the left edge and a copy
+then runs between phase-0 flops with the whole 5 ns, and only the short hop
+into and out of the copy spans phases: for copy ``k`` the head hop has
+``1.25k`` ns for setup and the tail hop ``5 - 1.25k`` ns, with at least 1.25 ns
+for hold. The partition netlist is the same for all four phases, so its shift
+hold is closed inside the partition, and flat shift timing covers the heads
+and tails.
+
+Floorplan
+---------
+
+The partition is a rectangle about 1.6 tall to 1 wide at 52% utilization.
+Its height is two stacked memories (84 um each), their halos and a 30 um
+bottom band, about 202 um. Its width follows from the area: 4,400 um2 of
+placed cells (estimate) and 8,427 um2 of memories at 52% give 24,700 um2, or
+about 122 um; the first synthesis sets the real width. Memories are never
+rotated, because their pins sit on one vertical edge on M4.
+
+==============  ==============================================================
+region          contents
+==============  ==============================================================
+bottom band     stream ports and their registers, scatter queue and exchange
+                links (exchange pins low on the left and right edges),
+                reduction
+left column     line buffer 0 and 1 stacked, flipped so that their pins face
+                right
+left channel    front end and tensor
+centre column   previous window 0 and 1 stacked, pins facing left
+right channel   solve, Kalman and ring access
+right column    prediction ring 0 and 1 stacked at the right edge, pins
+                facing left
+==============  ==============================================================
+
+The copies sit in a row above a strip of top logic and memories, with
+channels of 12 um at most. The strip is about 96 um tall, because a memory is
+84 um tall. The pixel row buffers face each other across their logic at the
+centre, the prior buffers sit to the left of them and the posterior buffers
+to the right, each pair over its stream pins on the bottom edge. The register
+bank and the test logic sit at the left end, beside their pins on the left
+edge. The first estimate of the die is 4 x 124 + 3 x 12 + margins, about 550
+um, by 202 + 12 + 96, about 310 um.
+
+Copies route signals on M2 to M6 and the top on M2 to M7. The partition's grid
+has M1 and M2 rails and straps on M5 and M6, which also reach the memories'
+M4 supply pins, and its supply pins are its M6 straps. The top adds M7 straps
+over everything at a pitch of 10 um or less, and M8 and M9 meshes that carry
+power only. Bumps sit on a 50 um grid over the whole block with VDD and VSS
+alternating, so each rail's nearest bumps are 71 um apart.
+
+Budgets
+-------
+
+=================  ============================================================
+item               budget
+=================  ============================================================
+static drop, func  3% at 1.25 times the workload's power, checked as 2.4%
+                   (15.2 mV) at the workload's power: 2.0% (12.6 mV) at the
+                   top and 0.4% (2.5 mV) in a copy, with power at SS (0.63 V)
+static drop,       3% (19 mV) at the average power of all four phases
+shift              shifting: 2.5% (15.8 mV) at the top and 0.5% (3.1 mV) in a
+                   copy
+memory power       5 mW each in func, 0.3 mW in shift
+cells              27,000 per copy and 14,000 at the top (41,000 unique,
+                   122,000 placed); 30 memories
+Vt mix             SLVT at most 35% of cells
+ports              prior stream 613 ps outside, so 330 ps inside; pixels 425
+                   (518 inside); posterior 470 (473 inside); AXI4-Lite 940 of
+                   1886
+=================  ============================================================
+
+The drop limits add across the hierarchy, so each level holds a share. A
+copy's own IR analysis is fed where the top's M7 straps cross its M6 pins, so
+that the drop along the M6 straps is counted in the copy's share. Power for IR
+is computed at SS (0.63 V), so that the percentages and the millivolt goals
+agree.
+
+The limits files in ``signoff/`` carry the figures that sign-off measures.
+Utilization, channel widths, aspect ratio, pin sides, memory orientation,
+chain balance, Vt mix, skew, insertion delay and the shift phases are held by
+the project's own scripts.

@@ -1,0 +1,33 @@
+include = ["signoff/ofe_strip.limits.toml", "signoff/ofe_strip.$ir.limits.toml"]
+name = "ofe_strip-$ir"
+design = "designs/ofe_strip.json"
+
+[vars]
+ir = "func"
+
+[files]
+synth = "build/ofe_strip/synth/ofe_strip.v"
+def = "build/ofe_strip/final/ofe_strip.def"
+gds = "build/ofe_strip/final/ofe_strip.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ofe_strip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ofe_strip.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ofe_strip.capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
