@@ -1,0 +1,90 @@
+proc read_libraries {} {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[block] getDefUnits]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[block] getDefUnits])}]
+}
+
+proc snap {value grid} {
+    return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# memories are found by master and name, whatever the flattening separator
+proc find_memory {pattern} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one memory matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc find_instance {name} {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+proc place_fixed {inst x y orientation} {
+    $inst setOrient $orientation
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+}
+
+proc standard_cell_area {} {
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc macro_area {} {
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc save_stage {name} {
+    set folder $::env(STAGE_DIR)
+    write_db $folder/$name.odb
+    write_def $folder/$name.def
+}
+
+proc write_timing_reports {name} {
+    set folder $::env(STAGE_DIR)
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $folder/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $folder/$name.hold.rpt
+    report_worst_slack -max -digits 1 > $folder/$name.summary.rpt
+    report_tns -max -digits 1 >> $folder/$name.summary.rpt
+    report_worst_slack -min -digits 1 >> $folder/$name.summary.rpt
+    report_tns -min -digits 1 >> $folder/$name.summary.rpt
+    report_design_area >> $folder/$name.summary.rpt
+}

@@ -1,0 +1,24 @@
+set level $::env(LEVEL)
+set_thread_count $::env(THREADS)
+set stage $::env(STAGE)
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/$level/setup.tcl
+
+read_libraries
+if {$::env(PREVIOUS) eq ""} {
+    read_verilog $::env(NETLIST)
+    link_design $design
+} else {
+    read_db $::env(PREVIOUS)
+}
+read_sdc $sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+}
+
+source flow/$level/$::env(SCRIPT).tcl
+save_stage $stage

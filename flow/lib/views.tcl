@@ -1,0 +1,15 @@
+set corner $::env(CORNER)
+set folder $::env(STAGE_DIR)
+
+source flow/lib/common.tcl
+read_libraries
+read_db $::env(PREVIOUS)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set design [[block] getName]
+write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+}

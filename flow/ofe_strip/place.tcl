@@ -1,0 +1,17 @@
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+if {$stage eq "global"} {
+    global_placement -timing_driven -density 0.55
+    scan_stitch $chain_count "scan_in\[%d\]" "scan_out\[%d\]"
+    global_placement -incremental -timing_driven -density 0.55
+    estimate_parasitics -placement
+    write_timing_reports global
+} else {
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    improve_placement
+    check_placement
+    estimate_parasitics -placement
+    write_timing_reports detailed
+}

@@ -1,0 +1,329 @@
+# Floorplan and scan targets of one level, from its placed DEF and its flow
+# settings. Every failed target prints FAIL and the script exits 1; a design
+# that cannot be read fails as well.
+set level $::env(LEVEL)
+set failures 0
+
+proc report {ok text} {
+    global failures
+    if {$ok} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr failures
+    }
+}
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+if {![file exists $::env(DEF)]} {
+    puts "FAIL no placed design at $::env(DEF)"
+    exit 1
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+
+proc um {value} {
+    global units
+    return [expr {double($value) / $units}]
+}
+
+proc rect {b} {
+    return [list [um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]]
+}
+
+proc box {object} {
+    return [rect [$object getBBox]]
+}
+
+proc memory {pattern} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_256x128" && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        report 0 "one memory matches $pattern, not [llength $found]"
+        return ""
+    }
+    return [lindex $found 0]
+}
+
+# pins of a fakeram sit on its left edge, so R0 and MX face left
+proc pins_face {inst} {
+    if {[$inst getOrient] in {R0 MX}} {
+        return left
+    }
+    return right
+}
+
+proc check_memory {pattern side} {
+    set inst [memory $pattern]
+    if {$inst eq ""} return
+    set orient [$inst getOrient]
+    report [expr {$orient in {R0 MX MY R180}}] "$pattern is not rotated ($orient)"
+    report [expr {[pins_face $inst] eq $side}] "$pattern has its pins facing $side"
+}
+
+# die and core
+set die [rect [$block getDieArea]]
+set core [rect [$block getCoreArea]]
+lassign $die die_x0 die_y0 die_x1 die_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
+
+# cells, macros and flops
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set fast_cells 0
+set plain_flops {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr fast_cells
+    }
+    if {[string match DFF* $name]} {
+        lappend plain_flops [$inst getName]
+    }
+    if {[regexp {^SDF[HL]x} $name]} {
+        lappend scan_flops $inst
+    }
+}
+
+# Vt mix
+set share [expr {$cells ? 100.0 * $fast_cells / $cells : 0}]
+report [expr {$cells > 0 && $share <= 35.0}] [format "SLVT cells %.1f%% of %d, at most 35%%" $share $cells]
+
+# routing layers from the flow's settings
+set settings [interp create]
+$settings eval [list source flow/$level/setup.tcl]
+set low [$settings eval {set min_routing_layer}]
+set high [$settings eval {set max_routing_layer}]
+set chains [$settings eval {set chain_count}]
+interp delete $settings
+set top_layer [expr {$level eq "ofe_strip" ? "M6" : "M7"}]
+report [expr {$low eq "M2" && $high eq $top_layer}] "signal routing on $low to $high, M2 to $top_layer asked"
+set tech [[ord::get_db] getTech]
+set highest [[$tech findLayer $top_layer] getRoutingLevel]
+set over {}
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach shape [$pin getBoxes] {
+            set layer [$shape getTechLayer]
+            if {[$layer getRoutingLevel] > $highest} {
+                lappend over [$port getName]
+            }
+        }
+    }
+}
+report [expr {[llength $over] == 0}] "no port pin above $top_layer ([llength $over] found)"
+
+# pin sides
+proc edge_of {port} {
+    global die_x0 die_y0 die_x1 die_y1
+    lassign [box $port] x0 y0 x1 y1
+    set edges {}
+    if {abs($y0 - $die_y0) < 0.5} { lappend edges bottom }
+    if {abs($y1 - $die_y1) < 0.5} { lappend edges top }
+    if {abs($x0 - $die_x0) < 0.5} { lappend edges left }
+    if {abs($x1 - $die_x1) < 0.5} { lappend edges right }
+    return [list $edges [expr {($y0 + $y1) / 2}]]
+}
+
+proc check_side {pattern side {highest_y ""}} {
+    global block
+    set count 0
+    set wrong {}
+    foreach port [$block getBTerms] {
+        if {![string match $pattern [$port getName]]} continue
+        if {[$port getSigType] in {POWER GROUND}} continue
+        incr count
+        lassign [edge_of $port] edges y
+        if {$side ni $edges || ($highest_y ne "" && $y > $highest_y)} {
+            lappend wrong [$port getName]
+        }
+    }
+    set where [expr {$highest_y eq "" ? "" : " below [format %.1f $highest_y] um"}]
+    report [expr {$count > 0 && [llength $wrong] == 0}] "$count pins $pattern on the $side edge$where ([llength $wrong] elsewhere)"
+}
+
+# scan chains, traced from each scan input through buffers, inverters and
+# lockup latches to the next scan input, up to the scan output
+proc next_hop {net end} {
+    set nets [list $net]
+    set inputs {}
+    set reached 0
+    for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach port [$net getBTerms] {
+                if {[$port getName] eq $end} {
+                    set reached 1
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    lappend inputs $inst
+                } elseif {[regexp {^(BUF|INV|HB|DLL|DHL)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend further [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $further
+    }
+    if {$reached && [llength $inputs] == 0} {
+        return end
+    }
+    if {!$reached && [llength $inputs] == 1} {
+        return [lindex $inputs 0]
+    }
+    return ""
+}
+
+proc trace_chain {index} {
+    global block
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set end "scan_out\[$index\]"
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        return -1
+    }
+    set net [$port getNet]
+    set length 0
+    while {$length < 100000} {
+        set hop [next_hop $net $end]
+        if {$hop eq "end"} {
+            return $length
+        }
+        if {$hop eq ""} {
+            return -1
+        }
+        incr length
+        set net [[$hop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            return -1
+        }
+    }
+    return -1
+}
+
+report [expr {[llength $plain_flops] == 0}] "every flop is a scan flop ([llength $plain_flops] are not)"
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [trace_chain $chain]
+    report [expr {$length > 0}] "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] ($length flops)"
+    lappend lengths $length
+}
+set stitched [tcl::mathop::+ {*}$lengths]
+report [expr {$stitched == [llength $scan_flops]}] "chains hold all [llength $scan_flops] scan flops ($stitched stitched)"
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+report [expr {$shortest > 0 && ($longest - $shortest) <= 0.1 * $longest}] "chain lengths $shortest to $longest within 10%"
+
+# memories keep their halo free of cells
+proc check_keepouts {halo} {
+    global block
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks [box $inst]
+        }
+    }
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [box $inst] x0 y0 x1 y1
+        foreach b $blocks {
+            lassign $b bx0 by0 bx1 by1
+            if {$x1 > $bx0 - $halo && $x0 < $bx1 + $halo && $y1 > $by0 - $halo && $y0 < $by1 + $halo} {
+                incr intruders
+                break
+            }
+        }
+    }
+    report [expr {$intruders == 0}] "no cell within $halo um of a macro ($intruders found)"
+}
+check_keepouts 2.0
+
+if {$level eq "ofe_strip"} {
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    report [expr {abs($utilization - 52.0) <= 3.0}] [format "utilization %.1f%%, 52%% asked" $utilization]
+    set aspect [expr {$die_height / $die_width}]
+    report [expr {$aspect >= 1.5 && $aspect <= 1.7}] [format "height over width %.2f, about 1.6 asked" $aspect]
+
+    check_memory u_linebuf?u_mem0?u_ram right
+    check_memory u_linebuf?u_mem1?u_ram right
+    check_memory u_prevwin?u_mem0?u_ram left
+    check_memory u_prevwin?u_mem1?u_ram left
+    check_memory u_ring?u_mem0?u_ram left
+    check_memory u_ring?u_mem1?u_ram left
+    set ring [memory u_ring?u_mem0?u_ram]
+    if {$ring ne ""} {
+        report [expr {[lindex $core 2] - [lindex [box $ring] 2] < 1.0}] "prediction ring at the right edge"
+    }
+
+    foreach pattern {pix_* prior_* post_*} {
+        check_side $pattern bottom
+    }
+    set band [expr {$die_y0 + 32.0}]
+    check_side xl_* left $band
+    check_side xr_* right $band
+} else {
+    set copies {}
+    for {set copy 0} {$copy < 4} {incr copy} {
+        set inst [$block findInst u_strip$copy]
+        if {$inst eq "NULL"} {
+            report 0 "copy u_strip$copy placed"
+            continue
+        }
+        lappend copies [box $inst]
+    }
+    if {[llength $copies] == 4} {
+        for {set copy 1} {$copy < 4} {incr copy} {
+            set gap [expr {[lindex $copies $copy 0] - [lindex $copies [expr {$copy - 1}] 2]}]
+            report [expr {$gap >= 0 && $gap <= 12.0}] [format "channel left of u_strip$copy %.2f um, at most 12" $gap]
+            report [expr {[lindex $copies $copy 1] == [lindex $copies 0 1]}] "u_strip$copy in the row of u_strip0"
+        }
+        set strip_height [expr {[lindex $copies 0 1] - $die_y0}]
+        report [expr {$strip_height >= 90.0 && $strip_height <= 120.0}] [format "strip below the copies %.1f um tall" $strip_height]
+    }
+    foreach pair {u_priordist u_rowdist u_postmerge} {
+        check_memory $pair?u_mem0?u_ram right
+        check_memory $pair?u_mem1?u_ram left
+    }
+    foreach pattern {s_pix_* s_prior_* m_post_*} {
+        check_side $pattern bottom
+    }
+    foreach pattern {s_axil_* irq test_mode scan_en scan_clk* scan_in* scan_out*} {
+        check_side $pattern left
+    }
+}
+
+if {$failures > 0} {
+    puts "check_targets $level: $failures targets missed"
+    exit 1
+}
+puts "check_targets $level: all targets met"
+exit 0
