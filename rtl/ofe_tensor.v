@@ -19,57 +19,67 @@ module ofe_tensor (
   output             tensor_last
 );
 
-  // products of each gradient row
-  reg [79:0] product_xx;
-  reg [79:0] product_xy;
-  reg [79:0] product_yy;
-  reg [79:0] product_xt;
-  reg [79:0] product_yt;
+  // products of each gradient row; |Ix| and |Iy| are at most 48, so their
+  // low seven bits carry them
+  reg [64:0] product_xx;
+  reg [64:0] product_xy;
+  reg [64:0] product_yy;
+  reg [69:0] product_xt;
+  reg [69:0] product_yt;
 
   integer k;
 
   always @(posedge clk) begin
     for (k = 0; k < 5; k = k + 1) begin
-      product_xx[16 * k +: 16] <= $signed(rows[24 * k +: 8]) * $signed(rows[24 * k +: 8]);
-      product_xy[16 * k +: 16] <= $signed(rows[24 * k +: 8]) * $signed(rows[24 * k + 8 +: 8]);
-      product_yy[16 * k +: 16] <= $signed(rows[24 * k + 8 +: 8]) * $signed(rows[24 * k + 8 +: 8]);
-      product_xt[16 * k +: 16] <= $signed(rows[24 * k +: 8]) * $signed(rows[24 * k + 16 +: 8]);
-      product_yt[16 * k +: 16] <= $signed(rows[24 * k + 8 +: 8]) * $signed(rows[24 * k + 16 +: 8]);
+      product_xx[13 * k +: 13] <= $signed(rows[24 * k +: 7]) * $signed(rows[24 * k +: 7]);
+      product_xy[13 * k +: 13] <= $signed(rows[24 * k +: 7]) * $signed(rows[24 * k + 8 +: 7]);
+      product_yy[13 * k +: 13] <= $signed(rows[24 * k + 8 +: 7]) * $signed(rows[24 * k + 8 +: 7]);
+      product_xt[14 * k +: 14] <= $signed(rows[24 * k +: 7]) * $signed(rows[24 * k + 16 +: 8]);
+      product_yt[14 * k +: 14] <= $signed(rows[24 * k + 8 +: 7]) * $signed(rows[24 * k + 16 +: 8]);
     end
   end
 
   // column sums over five rows
-  function [18:0] column_sum;
-    input [79:0] products;
+  function [15:0] gradient_sum;
+    input [64:0] products;
     begin
-      column_sum = {{3{products[15]}}, products[15:0]} + {{3{products[31]}}, products[31:16]}
-                 + {{3{products[47]}}, products[47:32]} + {{3{products[63]}}, products[63:48]}
-                 + {{3{products[79]}}, products[79:64]};
+      gradient_sum = {{3{products[12]}}, products[12:0]} + {{3{products[25]}}, products[25:13]}
+                   + {{3{products[38]}}, products[38:26]} + {{3{products[51]}}, products[51:39]}
+                   + {{3{products[64]}}, products[64:52]};
     end
   endfunction
 
-  reg [18:0] column_xx;
-  reg [18:0] column_xy;
-  reg [18:0] column_yy;
-  reg [18:0] column_xt;
-  reg [18:0] column_yt;
+  function [15:0] temporal_sum;
+    input [69:0] products;
+    begin
+      temporal_sum = {{2{products[13]}}, products[13:0]} + {{2{products[27]}}, products[27:14]}
+                   + {{2{products[41]}}, products[41:28]} + {{2{products[55]}}, products[55:42]}
+                   + {{2{products[69]}}, products[69:56]};
+    end
+  endfunction
+
+  reg [15:0] column_xx;
+  reg [15:0] column_xy;
+  reg [15:0] column_yy;
+  reg [15:0] column_xt;
+  reg [15:0] column_yt;
 
   always @(posedge clk) begin
-    column_xx <= column_sum(product_xx);
-    column_xy <= column_sum(product_xy);
-    column_yy <= column_sum(product_yy);
-    column_xt <= column_sum(product_xt);
-    column_yt <= column_sum(product_yt);
+    column_xx <= gradient_sum(product_xx);
+    column_xy <= gradient_sum(product_xy);
+    column_yy <= gradient_sum(product_yy);
+    column_xt <= temporal_sum(product_xt);
+    column_yt <= temporal_sum(product_yt);
   end
 
   // horizontal sums over the last five columns
-  reg [94:0] past0;
-  reg [94:0] past1;
-  reg [94:0] past2;
-  reg [94:0] past3;
+  reg [79:0] past0;
+  reg [79:0] past1;
+  reg [79:0] past2;
+  reg [79:0] past3;
   reg [1:0]  valid;
 
-  wire [94:0] columns = {column_yt, column_xt, column_yy, column_xy, column_xx};
+  wire [79:0] columns = {column_yt, column_xt, column_yy, column_xy, column_xx};
 
   always @(posedge clk) begin
     if (valid[1]) begin
@@ -81,22 +91,24 @@ module ofe_tensor (
   end
 
   function [19:0] window_sum;
-    input [18:0] a;
-    input [18:0] b;
-    input [18:0] c;
-    input [18:0] d;
-    input [18:0] e;
+    input [15:0] a;
+    input [15:0] b;
+    input [15:0] c;
+    input [15:0] d;
+    input [15:0] e;
+    reg   [18:0] total;
     begin
-      window_sum = {a[18], a} + {b[18], b} + {c[18], c} + {d[18], d} + {e[18], e};
+      total = {{3{a[15]}}, a} + {{3{b[15]}}, b} + {{3{c[15]}}, c} + {{3{d[15]}}, d} + {{3{e[15]}}, e};
+      window_sum = {total[18], total};
     end
   endfunction
 
   always @(posedge clk) begin
-    tensor_sxx <= window_sum(column_xx, past0[18:0], past1[18:0], past2[18:0], past3[18:0]);
-    tensor_sxy <= window_sum(column_xy, past0[37:19], past1[37:19], past2[37:19], past3[37:19]);
-    tensor_syy <= window_sum(column_yy, past0[56:38], past1[56:38], past2[56:38], past3[56:38]);
-    tensor_sxt <= window_sum(column_xt, past0[75:57], past1[75:57], past2[75:57], past3[75:57]);
-    tensor_syt <= window_sum(column_yt, past0[94:76], past1[94:76], past2[94:76], past3[94:76]);
+    tensor_sxx <= window_sum(column_xx, past0[15:0], past1[15:0], past2[15:0], past3[15:0]);
+    tensor_sxy <= window_sum(column_xy, past0[31:16], past1[31:16], past2[31:16], past3[31:16]);
+    tensor_syy <= window_sum(column_yy, past0[47:32], past1[47:32], past2[47:32], past3[47:32]);
+    tensor_sxt <= window_sum(column_xt, past0[63:48], past1[63:48], past2[63:48], past3[63:48]);
+    tensor_syt <= window_sum(column_yt, past0[79:64], past1[79:64], past2[79:64], past3[79:64]);
   end
 
   always @(posedge clk) begin
