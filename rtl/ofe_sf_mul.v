@@ -1,0 +1,65 @@
+module ofe_sf_mul (
+  input         clk,
+  input         rst_n,
+  input         in_valid,
+  input  [18:0] in_a,
+  input  [18:0] in_b,
+  output        out_valid,
+  output [18:0] out_value
+);
+
+  reg              valid_1;
+  reg              valid_2;
+  reg              sign_1;
+  reg              zero_1;
+  reg signed [9:0] exponent_1;
+  reg [23:0]       product_1;
+  reg [18:0]       value_2;
+
+  // significand product
+  wire [11:0] significand_a = {1'b1, in_a[10:0]};
+  wire [11:0] significand_b = {1'b1, in_b[10:0]};
+
+  always @(posedge clk) begin
+    sign_1 <= in_a[18] ^ in_b[18];
+    zero_1 <= (in_a[17:11] == 7'd0) | (in_b[17:11] == 7'd0);
+    exponent_1 <= $signed({3'd0, in_a[17:11]}) + $signed({3'd0, in_b[17:11]}) - 10'sd63;
+    product_1 <= significand_a * significand_b;
+  end
+
+  // normalize by one place, round and range
+  wire              high = product_1[23];
+  wire signed [9:0] exponent = exponent_1 + {9'd0, high};
+  wire [11:0]       significand = high ? product_1[23:12] : product_1[22:11];
+  wire              round_bit = high ? product_1[11] : product_1[10];
+  wire              sticky = (|product_1[9:0]) | (high & product_1[10]);
+  wire [18:0]       packed_value;
+
+  ofe_sf_pack u_pack (
+    .sign(sign_1),
+    .zero(zero_1),
+    .exponent(exponent),
+    .significand(significand),
+    .round_bit(round_bit),
+    .sticky(sticky),
+    .value(packed_value)
+  );
+
+  always @(posedge clk) begin
+    value_2 <= packed_value;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+    end else begin
+      valid_1 <= in_valid;
+      valid_2 <= valid_1;
+    end
+  end
+
+  assign out_valid = valid_2;
+  assign out_value = value_2;
+
+endmodule
