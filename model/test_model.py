@@ -7,7 +7,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ofe_model import Config, pack, run_frame, run_frame_global, sf, stream, unpack, window  # noqa: E402
+from ofe_model import Config, pack, pipeline, run_frame, run_frame_global, sf, stream, unpack, window  # noqa: E402
 from ofe_model import scatter as scatter_unit  # noqa: E402
 from ofe_model.blocks import EMPTY_CODE, window_field  # noqa: E402
 from ofe_model.frame import strip  # noqa: E402
@@ -188,7 +188,17 @@ def streams():
     expect("beat text", stream.beat_text((1, 1, 0xAB)) == "3" + "0" * 30 + "ab")
 
 
+def single_rows():
+    rng = np.random.default_rng(19)
+    pixels = rng.integers(0, 256, (8, 512))
+    ix, iy, _, _ = pipeline.gradients(pixels)
+    for y in range(8):
+        row_ix, row_iy = pipeline.gradient_row(pixels, y)
+        expect(f"gradient row {y} alone", np.array_equal(row_ix, ix[y]) and np.array_equal(row_iy, iy[y]))
+
+
 def main():
+    single_rows()
     copies_against_global()
     arbitration_order()
     pixels_against_formulas()

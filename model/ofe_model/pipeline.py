@@ -50,6 +50,15 @@ def gradients(pixels):
     return sat8((gx + 128) >> 8), sat8((gy + 128) >> 8), gx, gy
 
 
+def gradient_row(pixels, y):
+    """Stored ``(ix, iy)`` of gradient row ``y`` alone, from the H x C pixels of a window."""
+    pixels = np.asarray(pixels, dtype=np.int64)
+    rows = clampy(y + np.arange(-2, 3), pixels.shape[0])
+    ix, iy, _, _ = gradients(pixels[rows])
+    # the five rows are already clamped, so row 2 of the slice is row y
+    return ix[2], iy[2]
+
+
 def expand(block_values):
     """Per-pixel view (H x 2B) of per-block values (H/2 x B)."""
     return np.repeat(np.repeat(np.asarray(block_values), 2, axis=0), 2, axis=1)

@@ -166,13 +166,13 @@ class Scene:
         return pack(u, v, np.full(u.shape, code))
 
 
-def workload_scene(height, seed=1, contrast=1.0):
+def workload_scene(height, seed=1, contrast=1.0, discs=None):
     """Textured background in translation, rotation and zoom, with moving discs."""
     rng = np.random.default_rng(seed)
     background = random_texture(rng, WIDTH, height, contrast=contrast)
+    count = discs if discs is not None else max(3, height // 16)
     discs = []
     textures = []
-    count = max(3, height // 16)
     for _ in range(count):
         radius = rng.uniform(0.25, 0.45) * min(height, 160)
         centre = (rng.uniform(100, WIDTH - 100), rng.uniform(0.3, 0.7) * height)
