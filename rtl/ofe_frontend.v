@@ -1,6 +1,7 @@
 module ofe_frontend (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              token_valid,
   input      [8:0]   token_column,
   input      [7:0]   token_pixel,
@@ -46,17 +47,17 @@ module ofe_frontend (
     bottom_gradient <= {bottom_gradient[0], token_bottom_gradient};
   end
 
-  // image rows yin - 4 to yin; the first pass repeats row 0 and passes below
-  // the frame repeat row H - 1
-  wire [7:0] stored0 = top_pixel[1] ? pixel3 : line_word[7:0];
-  wire [7:0] stored1 = top_pixel[1] ? pixel3 : line_word[15:8];
-  wire [7:0] stored2 = top_pixel[1] ? pixel3 : line_word[23:16];
-  wire [7:0] stored3 = top_pixel[1] ? pixel3 : line_word[31:24];
+  // image rows yin - 4 to yin; passes below the frame repeat row H - 1
+  wire [7:0] stored0 = line_word[7:0];
+  wire [7:0] stored1 = line_word[15:8];
+  wire [7:0] stored2 = line_word[23:16];
+  wire [7:0] stored3 = line_word[31:24];
   wire [7:0] newest = bottom_pixel[1] ? stored3 : pixel3;
 
   assign gradient_pixel = stored2;
 
-  // vertical kernels
+  // vertical kernels; the first pass makes no gradient row, so only its write
+  // repeats row 0
   wire [11:0] smooth = {4'd0, stored0} + {2'd0, stored1, 2'd0} + {1'b0, stored2, 2'd0} + {2'd0, stored2, 1'b0}
                      + {2'd0, stored3, 2'd0} + {4'd0, newest};
   wire [10:0] derive = {3'd0, newest} + {2'd0, stored3, 1'b0} - {2'd0, stored1, 1'b0} - {3'd0, stored0};
@@ -78,7 +79,7 @@ module ofe_frontend (
     bottom_gradient4 <= bottom_gradient[1];
     smooth4 <= smooth;
     derive4 <= derive;
-    pixels4 <= {newest, stored3, stored2, stored1};
+    pixels4 <= top_pixel[1] ? {4{pixel3}} : {newest, stored3, stored2, stored1};
     gradients4 <= line_word[127:32];
   end
 
@@ -92,17 +93,24 @@ module ofe_frontend (
   reg [10:0] derive_past2;
   reg [10:0] derive_past3;
 
-  always @(posedge clk) begin
-    if (valid4) begin
-      smooth_past0 <= smooth4;
-      smooth_past1 <= smooth_past0;
-      smooth_past2 <= smooth_past1;
-      smooth_past3 <= smooth_past2;
-      derive_past0 <= derive4;
-      derive_past1 <= derive_past0;
-      derive_past2 <= derive_past1;
-      derive_past3 <= derive_past2;
-    end
+  wire kernel_clock;
+
+  ofe_clock_gate u_gate_kernel (
+    .clk(clk),
+    .enable(valid4),
+    .test_enable(scan_en),
+    .gated_clk(kernel_clock)
+  );
+
+  always @(posedge kernel_clock) begin
+    smooth_past0 <= smooth4;
+    smooth_past1 <= smooth_past0;
+    smooth_past2 <= smooth_past1;
+    smooth_past3 <= smooth_past2;
+    derive_past0 <= derive4;
+    derive_past1 <= derive_past0;
+    derive_past2 <= derive_past1;
+    derive_past3 <= derive_past2;
   end
 
   wire [15:0] gx = {4'd0, smooth4} + {3'd0, smooth_past0, 1'b0} - {3'd0, smooth_past2, 1'b0} - {4'd0, smooth_past3}
@@ -138,11 +146,18 @@ module ofe_frontend (
   reg [7:0] temporal_past0;
   reg [7:0] temporal_past1;
 
-  always @(posedge clk) begin
-    if (valid5) begin
-      temporal_past0 <= temporal;
-      temporal_past1 <= temporal_past0;
-    end
+  wire temporal_clock;
+
+  ofe_clock_gate u_gate_temporal (
+    .clk(clk),
+    .enable(valid5),
+    .test_enable(scan_en),
+    .gated_clk(temporal_clock)
+  );
+
+  always @(posedge temporal_clock) begin
+    temporal_past0 <= temporal;
+    temporal_past1 <= temporal_past0;
   end
 
   // the word of column c keeps the gradient rows of column c - 2, which are

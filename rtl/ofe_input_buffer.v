@@ -1,8 +1,9 @@
 module ofe_input_buffer #(
-  parameter WIDTH = 130
+  parameter WIDTH = 129
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              hold,
   input  [WIDTH-1:0] in_data,
   input              in_valid,
@@ -12,55 +13,61 @@ module ofe_input_buffer #(
   input              out_pop
 );
 
-  // pin register
-  reg [WIDTH-1:0] pin_data;
-  reg             pin_valid;
+  // two entries loaded straight from the pins through their clock gates
+  reg             write_index;
+  reg             read_index;
+  reg [1:0]       count;
   reg             ready;
-
-  always @(posedge clk) begin
-    pin_data <= in_data;
-  end
-
-  // two entries behind the pin register, entry 0 is the head
   reg [WIDTH-1:0] entry0;
   reg [WIDTH-1:0] entry1;
-  reg [1:0]       count;
+  wire            entry_clock0;
+  wire            entry_clock1;
 
-  wire       pop = out_pop & (count != 2'd0);
-  wire [1:0] count_next = count + {1'b0, pin_valid} - {1'b0, pop};
   wire       accept = in_valid & ready;
+  wire       pop = out_pop & (count != 2'd0);
+  wire [1:0] count_next = count + {1'b0, accept} - {1'b0, pop};
 
-  always @(posedge clk) begin
-    if (pop) begin
-      if (count == 2'd2)
-        entry0 <= entry1;
-      else if (pin_valid)
-        entry0 <= pin_data;
-      if ((count == 2'd2) & pin_valid)
-        entry1 <= pin_data;
-    end else if (pin_valid) begin
-      if (count == 2'd0)
-        entry0 <= pin_data;
-      else
-        entry1 <= pin_data;
-    end
+  ofe_clock_gate u_gate0 (
+    .clk(clk),
+    .enable(accept & ~write_index),
+    .test_enable(scan_en),
+    .gated_clk(entry_clock0)
+  );
+
+  ofe_clock_gate u_gate1 (
+    .clk(clk),
+    .enable(accept & write_index),
+    .test_enable(scan_en),
+    .gated_clk(entry_clock1)
+  );
+
+  always @(posedge entry_clock0) begin
+    entry0 <= in_data;
   end
 
-  // ready is a flop, so it leaves room for the beat that is already in the pin register
+  always @(posedge entry_clock1) begin
+    entry1 <= in_data;
+  end
+
+  // ready is a flop, so it promises room for one more beat at the next edge
   always @(posedge clk) begin
     if (!rst_n) begin
-      pin_valid <= 1'b0;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
       count <= 2'd0;
       ready <= 1'b0;
     end else begin
-      pin_valid <= accept;
+      if (accept)
+        write_index <= ~write_index;
+      if (pop)
+        read_index <= ~read_index;
       count <= count_next;
-      ready <= ~hold & ((count_next + {1'b0, accept}) <= 2'd1);
+      ready <= ~hold & (count_next != 2'd2);
     end
   end
 
   assign in_ready = ready;
-  assign out_data = entry0;
+  assign out_data = read_index ? entry1 : entry0;
   assign out_valid = count != 2'd0;
 
 endmodule

@@ -1,6 +1,7 @@
 module ofe_linebuf (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          read_valid,
   input  [8:0]   read_column,
   output [127:0] read_word,
@@ -30,11 +31,18 @@ module ofe_linebuf (
       held_valid <= hold;
   end
 
-  always @(posedge clk) begin
-    if (hold) begin
-      held_column <= write_column;
-      held_word <= write_word;
-    end
+  wire held_clock;
+
+  ofe_clock_gate u_gate_held (
+    .clk(clk),
+    .enable(hold),
+    .test_enable(scan_en),
+    .gated_clk(held_clock)
+  );
+
+  always @(posedge held_clock) begin
+    held_column <= write_column;
+    held_word <= write_word;
   end
 
   // memory ports

@@ -1,6 +1,7 @@
 module ofe_prevwin (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              frame_start,
   input      [10:0]  frame_height,
 
@@ -26,21 +27,24 @@ module ofe_prevwin (
   output reg [5:0]   sample_fy
 );
 
-  // row write buffer of two words
-  reg [127:0] buffer_word0;
-  reg [127:0] buffer_word1;
-  reg [7:0]   buffer_address0;
-  reg [7:0]   buffer_address1;
-  reg [1:0]   buffer_memory;
-  reg [1:0]   buffer_full;
-  reg [1:0]   buffer_sent;
-  reg         fill_index;
-  reg         drain_index;
+  // row write buffer of two words, each half loaded through its clock gate
+  reg [63:0] buffer_low0;
+  reg [63:0] buffer_high0;
+  reg [63:0] buffer_low1;
+  reg [63:0] buffer_high1;
+  reg [7:0]  buffer_address0;
+  reg [7:0]  buffer_address1;
+  reg        buffer_memory0;
+  reg        buffer_memory1;
+  reg [1:0]  buffer_full;
+  reg [1:0]  buffer_sent;
+  reg        fill_index;
+  reg        drain_index;
 
   wire fill_full = fill_index ? buffer_full[1] : buffer_full[0];
   wire fill = row_write_valid & ~fill_full;
   wire drain_ready = drain_index ? (buffer_full[1] & ~buffer_sent[1]) : (buffer_full[0] & ~buffer_sent[0]);
-  wire drain_memory = drain_index ? buffer_memory[1] : buffer_memory[0];
+  wire drain_memory = drain_index ? buffer_memory1 : buffer_memory0;
   wire [7:0] drain_address = drain_index ? buffer_address1 : buffer_address0;
   wire [1:0] write_take;
 
@@ -48,21 +52,41 @@ module ofe_prevwin (
   assign write_take[0] = drain_ready & ~drain_memory;
   assign write_take[1] = drain_ready & drain_memory;
 
-  always @(posedge clk) begin
-    if (fill & ~fill_index & ~row_write_beat[0]) begin
-      buffer_word0[63:0] <= row_write_data;
-      buffer_address0 <= {row_write_row[3:1], row_write_beat[5:1]};
-      buffer_memory[0] <= row_write_row[0];
+  wire [3:0] half_clock;
+  wire [3:0] half_load = {fill & fill_index & row_write_beat[0], fill & fill_index & ~row_write_beat[0],
+                          fill & ~fill_index & row_write_beat[0], fill & ~fill_index & ~row_write_beat[0]};
+
+  genvar half;
+
+  generate
+    for (half = 0; half < 4; half = half + 1) begin : g_half
+      ofe_clock_gate u_gate (
+        .clk(clk),
+        .enable(half_load[half]),
+        .test_enable(scan_en),
+        .gated_clk(half_clock[half])
+      );
     end
-    if (fill & ~fill_index & row_write_beat[0])
-      buffer_word0[127:64] <= row_write_data;
-    if (fill & fill_index & ~row_write_beat[0]) begin
-      buffer_word1[63:0] <= row_write_data;
-      buffer_address1 <= {row_write_row[3:1], row_write_beat[5:1]};
-      buffer_memory[1] <= row_write_row[0];
-    end
-    if (fill & fill_index & row_write_beat[0])
-      buffer_word1[127:64] <= row_write_data;
+  endgenerate
+
+  always @(posedge half_clock[0]) begin
+    buffer_low0 <= row_write_data;
+    buffer_address0 <= {row_write_row[3:1], row_write_beat[5:1]};
+    buffer_memory0 <= row_write_row[0];
+  end
+
+  always @(posedge half_clock[1]) begin
+    buffer_high0 <= row_write_data;
+  end
+
+  always @(posedge half_clock[2]) begin
+    buffer_low1 <= row_write_data;
+    buffer_address1 <= {row_write_row[3:1], row_write_beat[5:1]};
+    buffer_memory1 <= row_write_row[0];
+  end
+
+  always @(posedge half_clock[3]) begin
+    buffer_high1 <= row_write_data;
   end
 
   // memory operations, registered in front of the ports
@@ -136,12 +160,30 @@ module ofe_prevwin (
     end
   endfunction
 
-  always @(posedge clk) begin
-    if (warp_valid & ~warp_full)
-      warp_word <= warp_data;
-    if (word_take)
-      motion <= {block_motion(warp_word[127:96]), block_motion(warp_word[95:64]),
-                 block_motion(warp_word[63:32]), block_motion(warp_word[31:0])};
+  wire warp_clock;
+  wire motion_clock;
+
+  ofe_clock_gate u_gate_warp (
+    .clk(clk),
+    .enable(warp_valid & ~warp_full),
+    .test_enable(scan_en),
+    .gated_clk(warp_clock)
+  );
+
+  ofe_clock_gate u_gate_motion (
+    .clk(clk),
+    .enable(word_take),
+    .test_enable(scan_en),
+    .gated_clk(motion_clock)
+  );
+
+  always @(posedge warp_clock) begin
+    warp_word <= warp_data;
+  end
+
+  always @(posedge motion_clock) begin
+    motion <= {block_motion(warp_word[127:96]), block_motion(warp_word[95:64]),
+               block_motion(warp_word[63:32]), block_motion(warp_word[31:0])};
   end
 
   always @(posedge clk) begin
@@ -394,7 +436,7 @@ module ofe_prevwin (
     .ce(op_read[0] | op_write[0]),
     .we(op_write[0]),
     .addr(op_address0),
-    .wdata(op_word[0] ? buffer_word1 : buffer_word0),
+    .wdata(op_word[0] ? {buffer_high1, buffer_low1} : {buffer_high0, buffer_low0}),
     .rdata(rdata0)
   );
 
@@ -403,47 +445,62 @@ module ofe_prevwin (
     .ce(op_read[1] | op_write[1]),
     .we(op_write[1]),
     .addr(op_address1),
-    .wdata(op_word[1] ? buffer_word1 : buffer_word0),
+    .wdata(op_word[1] ? {buffer_high1, buffer_low1} : {buffer_high0, buffer_low0}),
     .rdata(rdata1)
   );
 
-  // read data into the slots
-  reg [127:0] capture0;
-  reg [127:0] capture1;
+  // read data goes straight from the memory into its slot through the slot's clock gate
   reg [1:0]   arrive;
-  reg [1:0]   store;
   reg [1:0]   arrive_slot0;
   reg [1:0]   arrive_slot1;
-  reg [1:0]   store_slot0;
-  reg [1:0]   store_slot1;
   reg [127:0] slot0 [0:3];
   reg [127:0] slot1 [0:3];
+  wire [3:0]  slot_clock0;
+  wire [3:0]  slot_clock1;
 
   always @(posedge clk) begin
-    capture0 <= rdata0;
-    capture1 <= rdata1;
     arrive_slot0 <= op_slot0;
     arrive_slot1 <= op_slot1;
-    store_slot0 <= arrive_slot0;
-    store_slot1 <= arrive_slot1;
-    if (store[0])
-      slot0[store_slot0] <= capture0;
-    if (store[1])
-      slot1[store_slot1] <= capture1;
   end
+
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
+      ofe_clock_gate u_gate0 (
+        .clk(clk),
+        .enable(arrive[0] & (arrive_slot0 == slot)),
+        .test_enable(scan_en),
+        .gated_clk(slot_clock0[slot])
+      );
+
+      ofe_clock_gate u_gate1 (
+        .clk(clk),
+        .enable(arrive[1] & (arrive_slot1 == slot)),
+        .test_enable(scan_en),
+        .gated_clk(slot_clock1[slot])
+      );
+
+      always @(posedge slot_clock0[slot]) begin
+        slot0[slot] <= rdata0;
+      end
+
+      always @(posedge slot_clock1[slot]) begin
+        slot1[slot] <= rdata1;
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
       arrive <= 2'b00;
-      store <= 2'b00;
       filled0 <= 3'd0;
       filled1 <= 3'd0;
     end else begin
       arrive <= op_read;
-      store <= arrive;
-      if (store[0])
+      if (arrive[0])
         filled0 <= filled0 + 3'd1;
-      if (store[1])
+      if (arrive[1])
         filled1 <= filled1 + 3'd1;
     end
   end
@@ -478,10 +535,24 @@ module ofe_prevwin (
 
   assign fetch_ready = (queue_count != 4'd0) & (~head_need0 | ~wait0[2]) & (~head_need1 | ~wait1[2]);
 
-  always @(posedge clk) begin
-    if (d_done)
-      queue[queue_write] <= entry_in;
-  end
+  wire [7:0] entry_clock;
+
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+      ofe_clock_gate u_gate (
+        .clk(clk),
+        .enable(d_done & (queue_write == entry)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clock[entry])
+      );
+
+      always @(posedge entry_clock[entry]) begin
+        queue[entry] <= entry_in;
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin

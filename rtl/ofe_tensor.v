@@ -1,6 +1,7 @@
 module ofe_tensor (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              rows_valid,
   input      [119:0] rows,
   input              token_out_valid,
@@ -81,13 +82,20 @@ module ofe_tensor (
 
   wire [79:0] columns = {column_yt, column_xt, column_yy, column_xy, column_xx};
 
-  always @(posedge clk) begin
-    if (valid[1]) begin
-      past0 <= columns;
-      past1 <= past0;
-      past2 <= past1;
-      past3 <= past2;
-    end
+  wire past_clock;
+
+  ofe_clock_gate u_gate_past (
+    .clk(clk),
+    .enable(valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(past_clock)
+  );
+
+  always @(posedge past_clock) begin
+    past0 <= columns;
+    past1 <= past0;
+    past2 <= past1;
+    past3 <= past2;
   end
 
   function [19:0] window_sum;

@@ -6,5 +6,7 @@ rtl/ofe_frontend.v
 rtl/ofe_bilinear.v
 rtl/ofe_tensor.v
 rtl/ofe_sram_256x128.v
+rtl/ofe_clock_gate.v
+tests/units/frontend/ICGx1_ASAP7_75t_R.v
 tb/models/fakeram_256x128.v
 tests/units/frontend/tb_frontend.v

@@ -58,6 +58,7 @@ module tb_frontend;
   ofe_input_buffer #(.WIDTH(129)) u_pix (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .hold(ring_busy),
     .in_data(pix_beat),
     .in_valid(pix_valid),
@@ -143,6 +144,7 @@ module tb_frontend;
   ofe_prevwin u_prevwin (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .frame_start(frame_start),
     .frame_height(frame_height),
     .row_write_valid(row_write_valid),
@@ -172,6 +174,7 @@ module tb_frontend;
   ofe_linebuf u_linebuf (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .read_valid(token_valid & token_access),
     .read_column(token_column),
     .read_word(line_word),
@@ -188,6 +191,7 @@ module tb_frontend;
   ofe_frontend u_frontend (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .token_valid(token_valid),
     .token_column(token_column),
     .token_pixel(token_pixel),
@@ -231,6 +235,7 @@ module tb_frontend;
   ofe_tensor u_tensor (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .rows_valid(rows_valid),
     .rows(rows),
     .token_out_valid(token_out_valid),
