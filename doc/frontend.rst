@@ -102,8 +102,9 @@ word read last from that memory and reads only on a miss, and reads the right
 word in a second cycle when the pixel straddles two words. So a smooth field
 reads one word per memory every 16 pixels. The tags are dropped at the start
 of each row. A slot is free again once a pixel that uses only later words has
-issued. Read data is registered at the memory and written into its slot one
-cycle later, so a read is usable four cycles after stage d.
+issued. Read data goes from the memory straight into its slot, which is
+loaded through its own clock gate, so a read is usable three cycles after
+stage d.
 
 Stage a starts gradient row ``yg`` only after the issue has reached column
 480 of pass ``yg + 1``, one pass before the row's own. By then every word of
@@ -139,16 +140,15 @@ the next, over the passes that fetch, with every other stream always ready.
 prediction field                               mean        worst       stalls
 =============================================  ==========  ==========  =======
 uniform motion (1.3, -0.7 pixel)               512.0       512         0.0%
-``v`` either side of one row, random by block  529.6       536         3.3%
-random motion and holes by block               568.4       587         9.9%
-largest motion, alternating sign               549.9       573         6.9%
+``v`` either side of one row, random by block  526.3       531         2.7%
+random motion and holes by block               532.8       540         3.9%
+largest motion, alternating sign               512.0       512         0.0%
 =============================================  ==========  ==========  =======
 
+The stall figure is the share of the pass's cycles in which no column issues.
 Random motion by block is the worst case for the fetch, since almost every
 block needs new words in both memories. A copy needs 0.86 pixels a cycle,
-and the smooth and straddling fields stay well above that. The lead rows of a
-frame take about 1.5 cycles a beat, because the input buffer keeps room for
-the beat in its pin register.
+and every field stays well above that.
 
 Ports
 -----
@@ -251,8 +251,15 @@ port                           dir    width  description
 ``tensor_last``                out    1      column 511 of output row H - 1
 =============================  =====  =====  ================================
 
-``ofe_input_buffer`` is the pin register and two-entry buffer of a stream
-input. Its ``in_ready`` comes from a flop and is low while ``hold`` is high.
+``ofe_input_buffer`` is the input stage of the window stream. Its two entries
+are loaded straight from the pins, and ``in_ready`` comes from a flop and is
+low while ``hold`` is high.
+
+Registers that load only on an event (the slots, the write buffer halves, the
+fetch queue, the warp word, the horizontal windows, the held line-buffer
+write and the input entries) are loaded through ``ofe_clock_gate``, so they
+need no feedback multiplexer. Every unit with clock gates has a ``scan_en``
+input for their test enable.
 
 Unit benches
 ------------
