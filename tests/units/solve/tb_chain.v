@@ -269,7 +269,6 @@ module tb_chain;
   integer post_checked;
   integer failures;
   integer frame_words;
-  integer words_done;
   integer index;
 
   task fail;
@@ -282,17 +281,21 @@ module tb_chain;
     end
   endtask
 
+  reg checking;
+
   initial begin
-    solve_checked = 0;
-    pixel_checked = 0;
-    post_checked = 0;
     failures = 0;
-    frames_done = 0;
-    words_done = 0;
+    checking = 1'b0;
   end
 
+  // a reset in mid-traffic ends an unchecked first run, and the checked run starts from it
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      solve_checked = 0;
+      pixel_checked = 0;
+      post_checked = 0;
+      frames_done <= 0;
+    end else if (checking) begin
       if (solve_valid) begin
         if (solve_reliable !== expect_pixel[solve_checked][92])
           fail("reliable", solve_checked);
@@ -340,8 +343,18 @@ module tb_chain;
 
   initial begin
     rst_n = 1'b0;
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (700) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    if ({kal_ready, kal_avail, out_avail, post_valid, frame_done} !== 5'b10000)
+      fail("control outputs in reset", 0);
+    rst_n = 1'b1;
+    checking = 1'b1;
+    @(negedge clk);
+    if ({kal_ready, kal_avail, out_avail, post_valid, frame_done} !== 5'b10100)
+      fail("control outputs after reset", 0);
     cycles = 0;
     while (cycles < 40 * pixels + 10000 && !(frames_done == frames && post_checked == post_count && pixel_checked == pixels)) begin
       @(posedge clk);

@@ -141,8 +141,8 @@ module tb_sf_units;
 
   initial begin
     rst_n = 1'b0;
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
     cycles = 0;
     complete = 1'b0;
     while (!complete && cycles < 2 * count + 100) begin
