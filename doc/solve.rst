@@ -254,9 +254,15 @@ bench               content
                     stream and long backpressure on the ``post_`` port
 ==================  ===================================================================
 
-Both pass, with every unit checked on all vectors and 28,672 pixels,
-3,360 posterior words and twelve frame ends in the chain. A rounding made
-to break ties upward fails the short-float bench.
+The chain bench first runs 700 cycles unchecked and resets the units in
+mid-traffic, checks the control outputs in and after the reset, and then
+runs the checked frames, so data registers without reset carry stale values
+into it. The clock gates need a model of the library's gate cell, which the
+bench folder keeps as ``ICGx1_ASAP7_75t_R.v``.
+
+Both benches pass in both simulators, with every unit checked on all vectors
+and 28,672 pixels, 3,360 posterior words and twelve frame ends in the chain.
+A rounding made to break ties upward fails the short-float bench.
 
 Size
 ----
