@@ -21,9 +21,9 @@ CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(LEF_DIR)/fakeram_256x128.lef
 
-# Flops without a scan twin and the cells that crowd pins are barred. Scan
-# flops and clock gates come only from the RTL and the scan stage.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*
+# Flops without a scan twin and the cells that crowd pins are barred.
+# Synthesis maps no scan flop: the scan stage swaps them in.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 
 SCATTER_QUEUE_DEPTH ?=

@@ -84,6 +84,7 @@ set cells 0
 set fast_cells 0
 set plain_flops {}
 set scan_flops {}
+set hop_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -102,7 +103,11 @@ foreach inst [$block getInsts] {
         lappend plain_flops [$inst getName]
     }
     if {[regexp {^SDF[HL]x} $name]} {
-        lappend scan_flops $inst
+        if {[string match u_scan_hop* [$inst getName]]} {
+            lappend hop_flops $inst
+        } else {
+            lappend scan_flops $inst
+        }
     }
 }
 
@@ -230,6 +235,17 @@ proc trace_chain {index} {
 }
 
 report [expr {[llength $plain_flops] == 0}] "every flop is a scan flop ([llength $plain_flops] are not)"
+
+# the head and tail flops of the partitions' chains shift their data input
+set astray 0
+foreach inst $hop_flops {
+    if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
+        incr astray
+    }
+}
+if {[llength $hop_flops] > 0} {
+    report [expr {$astray == 0}] "[llength $hop_flops] head and tail flops take their data input in shift ($astray do not)"
+}
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set length [trace_chain $chain]

@@ -122,16 +122,66 @@ proc connect_scan_output {port_name net} {
     }
 }
 
+# The clock port that a flop's clock pin comes from, through buffers,
+# inverters, clock gates and clock multiplexers (their functional input).
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set input ""
+        foreach pin {A CLK clk_func} {
+            set iterm [$driver findITerm $pin]
+            if {$iterm ne "NULL"} {
+                set input $iterm
+                break
+            }
+        }
+        if {$input eq ""} break
+        set net [$input getNet]
+    }
+    return unknown
+}
+
+# A chain that passes from one clock to another gets a latch, open while the
+# clock of the flop before it is low, so that the next flop takes the value
+# of the same shift cycle whatever the skew between the two trees.
+proc lockup_latch {flop net} {
+    set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+    set name "scan_lockup_[regsub -all {[^A-Za-z0-9_]} [$flop getName] _]"
+    set latch [odb::dbInst_create [block] $master $name]
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    [$latch findITerm D] connect $net
+    set output [odb::dbNet_create [block] $name]
+    [$latch findITerm Q] connect $output
+    return $output
+}
+
 # Flops are split into vertical stripes of equal count, one a chain. Each
 # chain climbs the left half of its stripe and comes down the right half,
-# so both of its ends lie low, beside the scan pins.
-proc scan_stitch {chain_count input_format output_format {skip_last_pattern ""}} {
+# so both of its ends lie low, beside the scan pins. Within a chain the flops
+# of one clock follow each other. Flops that match the hop pattern carry the
+# partitions' chains already: their scan input takes their data input.
+proc scan_stitch {chain_count input_format output_format {hop_pattern ""} {last_pattern ""}} {
     set flops {}
     foreach inst [[block] getInsts] {
-        if {[is_scan_flop $inst]} {
-            lassign [instance_centre $inst] x y
-            lappend flops [list $inst $x $y]
+        if {![is_scan_flop $inst]} continue
+        if {$hop_pattern ne "" && [string match $hop_pattern [$inst getName]]} {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect [[$inst findITerm D] getNet]
+            continue
         }
+        lassign [instance_centre $inst] x y
+        lappend flops [list $inst $x $y [clock_root $inst]]
     }
     set total [llength $flops]
     if {$total < $chain_count} {
@@ -155,14 +205,29 @@ proc scan_stitch {chain_count input_format output_format {skip_last_pattern ""}}
         set half [expr {[llength $members] / 2}]
         set up [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
         set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
-        set chain_flops [lmap entry [concat $up $down] {lindex $entry 0}]
-        if {$skip_last_pattern ne "" && [string match $skip_last_pattern [[lindex $chain_flops end] getName]]} {
+        set ordered {}
+        foreach clock [lsort -unique [lmap entry $members {lindex $entry 3}]] {
+            foreach entry [concat $up $down] {
+                if {[lindex $entry 3] eq $clock} {
+                    lappend ordered $entry
+                }
+            }
+        }
+        set chain_flops [lmap entry $ordered {lindex $entry 0}]
+        if {$last_pattern ne "" && [string match $last_pattern [[lindex $chain_flops end] getName]]} {
             set chain_flops [linsert [lrange $chain_flops 0 end-2] end [lindex $chain_flops end] [lindex $chain_flops end-1]]
         }
 
         set chain [lindex $order $stripe]
         set previous [port_net [format $input_format $chain]]
+        set previous_clock ""
+        set latches 0
         foreach inst $chain_flops {
+            set clock [clock_root $inst]
+            if {$previous_clock ne "" && $clock ne $previous_clock} {
+                set previous [lockup_latch $previous_flop $previous]
+                incr latches
+            }
             set si [$inst findITerm SI]
             $si disconnect
             $si connect $previous
@@ -172,8 +237,10 @@ proc scan_stitch {chain_count input_format output_format {skip_last_pattern ""}}
                 set previous [odb::dbNet_create [block] "scan_[$inst getName]"]
                 $output connect $previous
             }
+            set previous_flop $inst
+            set previous_clock $clock
         }
         connect_scan_output [format $output_format $chain] $previous
-        puts "scan: chain $chain has [llength $chain_flops] flops"
+        puts "scan: chain $chain has [llength $chain_flops] flops and $latches lockup latches"
     }
 }

@@ -53,6 +53,27 @@ set prior_span [pair u_priordist $prior_centre $pair_gap $memory_y]
 set pixel_span [pair u_rowdist $centre $pixel_gap $memory_y]
 set post_span [pair u_postmerge $post_centre $pair_gap $memory_y]
 
+# The head and tail flops of each copy's chains stand under its scan pins,
+# so that only a short hop crosses between shift phases.
+for {set copy 0} {$copy < 4} {incr copy} {
+    set pins {}
+    foreach iterm [[find_instance u_strip$copy] getITerms] {
+        if {[string match scan_in* [[$iterm getMTerm] getName]] || [string match scan_out* [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            lappend pins [microns [$box xMin]] [microns [$box xMax]]
+        }
+    }
+    set low [expr {[tcl::mathfunc::min {*}$pins] - 2.0}]
+    set high [expr {[tcl::mathfunc::max {*}$pins] + 2.0}]
+    set region [odb::dbRegion_create [block] scan_hop$copy]
+    odb::dbBox_create $region [dbu $low] [dbu [expr {$copy_y - 10.0}]] [dbu $high] [dbu [expr {$copy_y - 2.16}]]
+    foreach inst [[block] getInsts] {
+        if {[string match u_scan_hop$copy?* [$inst getName]]} {
+            $region addInst $inst
+        }
+    }
+}
+
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R \

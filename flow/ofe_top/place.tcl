@@ -2,7 +2,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 if {$stage eq "global"} {
     global_placement -timing_driven -density 0.55
-    scan_stitch $chain_count "scan_in\[%d\]" "scan_out\[%d\]" *stage1*
+    scan_stitch $chain_count "scan_in\[%d\]" "scan_out\[%d\]" u_scan_hop* *stage1*
     global_placement -incremental -timing_driven -density 0.55
     estimate_parasitics -placement
     write_timing_reports global
