@@ -166,26 +166,26 @@ port           dir    width  description
 
 ``ofe_solve`` (latency 16)
 
-======================  =====  =====  =========================================
-port                    dir    width  description
-======================  =====  =====  =========================================
-``clk``, ``rst_n``      in     1
-``in_valid``            in     1      tensor stream
-``in_sxx`` to ``in_syt``  in   20     ``Sxx``, ``Sxy``, ``Syy``, ``Sxt``,
-                                      ``Syt``, two's complement
-``in_x``                in     9      window column
-``in_first``            in     1      column 0 of row 0
-``in_last``             in     1      column 511 of row H - 1
-``cfg_det_threshold``   in     19
-``cfg_meas_noise``      in     19
-``out_valid``           out    1
-``out_du``, ``out_dv``  out    19     increment in pixels
-``out_r``               out    19     measurement variance
-``out_reliable``        out    1      determinant test passed
-``out_x``               out    9      ``in_x`` delayed
-``out_first``           out    1      ``in_first`` delayed
-``out_last``            out    1      ``in_last`` delayed
-======================  =====  =====  =========================================
+==========================  =====  =====  =========================================
+port                        dir    width  description
+==========================  =====  =====  =========================================
+``clk``, ``rst_n``          in     1
+``in_valid``                in     1      tensor stream
+``in_sxx`` to ``in_syt``    in     20     ``Sxx``, ``Sxy``, ``Syy``, ``Sxt``,
+                                          ``Syt``, two's complement
+``in_x``                    in     9      window column
+``in_first``                in     1      column 0 of row 0
+``in_last``                 in     1      column 511 of row H - 1
+``cfg_det_threshold``       in     19
+``cfg_meas_noise``          in     19
+``out_valid``               out    1
+``out_du``, ``out_dv``      out    19     increment in pixels
+``out_r``                   out    19     measurement variance
+``out_reliable``            out    1      determinant test passed
+``out_x``                   out    9      ``in_x`` delayed
+``out_first``               out    1      ``in_first`` delayed
+``out_last``                out    1      ``in_last`` delayed
+==========================  =====  =====  =========================================
 
 ``ofe_kalman`` (latency 22)
 
