@@ -1,0 +1,187 @@
+Testbench
+=========
+
+The top-level testbench ``ofe_tb`` (``tb/ofe_tb.sv``) is written from
+:doc:`interface`, :doc:`arithmetic` and the case files of :doc:`verification`.
+It drives ``ofe_top`` as the instance ``dut`` through its ports only. It loads
+each case with ``$readmemh``, programs the registers over AXI4-Lite, sends the
+pixel and prior streams, and compares every posterior beat (``tdata``,
+``tuser`` and ``tlast``) with the case's ``post.hex``. A run ends with the line
+``BENCH PASS``, or with ``BENCH FAIL`` after the messages that explain it.
+
+Running
+-------
+
+The bench is built once by Verilator and run from the project root, once for
+each run below::
+
+    verilator --binary --timing --top ofe_tb -Mdir build/bench \
+        rtl/*.v tb/models/fakeram_256x128.v \
+        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+        tb/ofe_tb.sv
+    build/bench/Vofe_tb +test=workload +period_ns=0.943
+
+The kit file supplies the model of the clock-gate cell. The bench also runs
+unchanged in the four-state simulator (see ``tools/README.rst``).
+
+================  ==========================================================
+plusarg           meaning
+================  ==========================================================
+``+test=NAME``    the run, from the table below
+``+period_ns=P``  period of ``clk`` in ns; ``axil_clk`` is ``clk`` divided by
+                  two with its rising edges on rising edges of ``clk``
+``+seed=N``       changes the gaps and stalls of the random streams
+================  ==========================================================
+
+Runs
+----
+
+Frames are sent back to back with ENABLE set, and every frame that is sent in
+full must come out bit-exact, unless the table says otherwise.
+
+==================  ===============  ===========================================
+run                 cases            checks
+==================  ===============  ===========================================
+``workload``        workload         both frames without stalls; FRAME_COUNT;
+                                     the throughput figures below
+``regs``            the two          reset value of every register; all RW
+                    smallest with    fields with four patterns; byte strobes;
+                    different        writes to read-only registers; unmapped
+                    registers        addresses; a read and a write to one
+                                     register at one edge; a waiting response
+                                     holds off the next request; an odd
+                                     height and a height below 8; a shadow
+                                     write during the first frame applies to the
+                                     second only; BUSY, FRAME_DONE as W1C,
+                                     IRQ_ENABLE, ``irq``, FRAME_COUNT and
+                                     FRAME_CYCLES
+``core_reset``      smallest         a core reset in mid-frame, with the tests
+                                     listed under resets; then a core reset
+                                     while only the prior stream's ``tuser`` beat
+                                     has been presented
+``axil_reset``      smallest         a register reset in mid-frame, with the
+                                     tests listed under resets
+``occlusion``,      the case of the  every frame of the case
+``scatter_word``,   same name
+``exchange``,
+``downward``,
+``edges``,
+``strong_edge``,
+``vinteger``
+``backpressure``    workload,        the first workload frame and the smallest
+                    smallest         case's frame with 30% random gaps on both
+                                     inputs, the prior stream 700 cycles late in
+                                     the first frame and the pixel stream in the
+                                     second, ``m_post_tready`` low in 25% of the
+                                     cycles and for six spells of 301 to 600
+                                     cycles
+==================  ===============  ===========================================
+
+The smallest case is the one with the fewest rows. The shadow test needs a
+second case whose FRAME_HEIGHT, DET_THRESHOLD, MEAS_NOISE, PROCESS_NOISE or
+HOLE_VAR differs from the first. The cases differ only in height, so the
+shadow of FRAME_HEIGHT is checked through the output and the other four only
+through their read-back.
+
+Checks in every run
+-------------------
+
+* A posterior beat that arrives with no frame expected, or that differs from
+  the case, is an error. The message gives the case, frame, beat, block row,
+  and the expected and received beat.
+* ``tuser`` is set on beat 0 of a frame only, and ``tlast`` on beat 239 of
+  every block row.
+* Once ``m_post_tvalid`` is high it stays high, with the beat unchanged, until
+  ``m_post_tready``. The same holds for ``bvalid`` and ``rvalid`` with their
+  responses. ``bresp`` and ``rresp`` are OKAY.
+* ``bvalid`` and ``rvalid`` rise at the edge that accepts the request, as the
+  interface specifies.
+* After the first reset no control output (the ready and valid outputs and
+  ``irq``) is unknown, nor is a posterior beat, a read response or a write
+  response while its valid is high.
+* Every beat that the bench presents is taken, and no beat follows the last
+  frame within 2,000 cycles.
+* A watchdog ends the run after a budget of cycles set from the frames it
+  sends, or after 40,000 cycles with frames outstanding and no stream beat
+  taken, or after 4,000 register cycles for one AXI request.
+
+The case files are checked as they load. The number of beats must match
+``cfg.hex``, and the ``tuser`` and ``tlast`` bits must follow the stream format,
+or the run fails.
+
+Resets
+------
+
+A reset's output checks start a few cycles after the reset input falls, to
+allow for its synchronizer and the registered distribution behind it: 8
+``clk`` cycles for ``rst_n`` and 6 ``axil_clk`` cycles for ``axil_rst_n``.
+
+========================  ================================================
+reset                     checks
+========================  ================================================
+core reset                ``s_pix_tready``, ``s_prior_tready`` and
+                          ``m_post_tvalid`` low until 256 cycles after
+                          ``rst_n`` rises; FRAME_COUNT read as 0 in
+                          the first cycle after the reset; FRAME_CYCLES and
+                          BUSY cleared; CONTROL, the five shadowed registers
+                          and FRAME_DONE kept; the rest of the cut frame
+                          dropped and the next frame bit-exact
+register reset            ``awready``, ``wready``, ``arready``, ``bvalid``
+                          and ``rvalid`` low until two cycles after
+                          ``axil_rst_n`` rises; CONTROL read as 0 in the
+                          first cycle after the reset; every register at its
+                          reset value and ``irq`` low; the frame in flight
+                          bit-exact; FRAME_COUNT not cleared; no frame
+                          started in the next 4,000 cycles; the waiting
+                          frame bit-exact once the registers are written
+                          again
+========================  ================================================
+
+During a core reset the stream inputs keep presenting the rest of the cut
+frame, so the first cycle after the reset already offers beats. In the second
+core reset the prior stream withdraws its waiting ``tuser`` beat, as its
+source would in the same reset, and then sends the rest of that frame and a
+whole new frame. A ``tuser`` beat that survived the reset would pair with the
+new pixel frame and shift the prior stream by one beat.
+
+FRAME_CYCLES is compared with the cycles that the bench counts from the later
+of the two ``tuser`` beats (or the previous frame's last beat) to the frame's
+last posterior beat. The register may read up to 16 cycles fewer, because the
+frame starts after the beats leave the input registers.
+
+Throughput
+----------
+
+The ``workload`` run prints these figures:
+
+============================  ================================================
+figure                        measurement
+============================  ================================================
+``cycles``                    from the first ``tuser`` beat taken to the last
+                              posterior beat, both frames
+``row_cycles``                cycles per image row: the cycles between the
+                              first beats of block rows 2 and H/2 - 3 of each
+                              frame, summed over the frames and divided by the
+                              number of image rows between them
+``frame_overhead_cycles``     the cycles between the first posterior beats of
+                              consecutive frames, less H times ``row_cycles``
+``pixels_per_cycle``          1920 * 1080 / (1080 * ``row_cycles`` +
+                              ``frame_overhead_cycles``)
+============================  ================================================
+
+So the sustained rate is that of back-to-back 1080-row frames, with the row
+time measured away from the first and last block rows of the short frames
+and the frame overhead added once per frame.
+
+Readings of the specification
+-----------------------------
+
+The bench takes these readings where the specification leaves a choice.
+
+* FRAME_HEIGHT reads back the written bits 10:1. The clamp to 8 to 1080 acts
+  on the frame only.
+* A core reset does not clear FRAME_DONE, which is a register, and a register
+  reset does not clear FRAME_COUNT, which counts frames since the core reset.
+* The timing of FRAME_DONE against a W1C write in the same cycle, and the
+  exact edge of the frame start against a shadow write, are not checked,
+  because the bench cannot see the frame start cycle.
