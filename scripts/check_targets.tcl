@@ -1,13 +1,30 @@
 # Floorplan and scan targets of one level, from its placed DEF and its flow
-# settings. Every failed target prints FAIL and the script exits 1; a design
-# that cannot be read fails as well.
+# settings. A missed target prints FAIL and the script exits 1, unless
+# signoff/pending lists it under targets.LEVEL.NAME, which prints OPEN. A
+# design that cannot be read fails, and so does a pending row under which
+# nothing fails.
 set level $::env(LEVEL)
 set failures 0
+set missed {}
 
-proc report {ok text} {
-    global failures
+set pending {}
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] \n] {
+        if {[regexp "^targets\\.$level\\.(\\S+)" $line -> name]} {
+            lappend pending $name
+        }
+    }
+    close $file
+}
+
+proc report {name ok text} {
+    global failures missed pending
     if {$ok} {
         puts "PASS $text"
+    } elseif {$name in $pending} {
+        puts "OPEN $text"
+        lappend missed $name
     } else {
         puts "FAIL $text"
         incr failures
@@ -47,7 +64,7 @@ proc memory {pattern} {
         }
     }
     if {[llength $found] != 1} {
-        report 0 "one memory matches $pattern, not [llength $found]"
+        report memories 0 "one memory matches $pattern, not [llength $found]"
         return ""
     }
     return [lindex $found 0]
@@ -65,8 +82,8 @@ proc check_memory {pattern side} {
     set inst [memory $pattern]
     if {$inst eq ""} return
     set orient [$inst getOrient]
-    report [expr {$orient in {R0 MX MY R180}}] "$pattern is not rotated ($orient)"
-    report [expr {[pins_face $inst] eq $side}] "$pattern has its pins facing $side"
+    report memories [expr {$orient in {R0 MX MY R180}}] "$pattern is not rotated ($orient)"
+    report memories [expr {[pins_face $inst] eq $side}] "$pattern has its pins facing $side"
 }
 
 # die and core
@@ -113,7 +130,7 @@ foreach inst [$block getInsts] {
 
 # Vt mix
 set share [expr {$cells ? 100.0 * $fast_cells / $cells : 0}]
-report [expr {$cells > 0 && $share <= 35.0}] [format "SLVT cells %.1f%% of %d, at most 35%%" $share $cells]
+report vt_mix [expr {$cells > 0 && $share <= 35.0}] [format "SLVT cells %.1f%% of %d, at most 35%%" $share $cells]
 
 # routing layers from the flow's settings
 set settings [interp create]
@@ -123,7 +140,7 @@ set high [$settings eval {set max_routing_layer}]
 set chains [$settings eval {set chain_count}]
 interp delete $settings
 set top_layer [expr {$level eq "ofe_strip" ? "M6" : "M7"}]
-report [expr {$low eq "M2" && $high eq $top_layer}] "signal routing on $low to $high, M2 to $top_layer asked"
+report routing_layers [expr {$low eq "M2" && $high eq $top_layer}] "signal routing on $low to $high, M2 to $top_layer asked"
 set tech [[ord::get_db] getTech]
 set highest [[$tech findLayer $top_layer] getRoutingLevel]
 set over {}
@@ -137,7 +154,7 @@ foreach port [$block getBTerms] {
         }
     }
 }
-report [expr {[llength $over] == 0}] "no port pin above $top_layer ([llength $over] found)"
+report pin_layers [expr {[llength $over] == 0}] "no port pin above $top_layer ([llength $over] found)"
 
 # pin sides
 proc edge_of {port} {
@@ -165,7 +182,7 @@ proc check_side {pattern side {highest_y ""}} {
         }
     }
     set where [expr {$highest_y eq "" ? "" : " below [format %.1f $highest_y] um"}]
-    report [expr {$count > 0 && [llength $wrong] == 0}] "$count pins $pattern on the $side edge$where ([llength $wrong] elsewhere)"
+    report pin_sides [expr {$count > 0 && [llength $wrong] == 0}] "$count pins $pattern on the $side edge$where ([llength $wrong] elsewhere)"
 }
 
 # scan chains, traced from each scan input through buffers, inverters and
@@ -234,7 +251,7 @@ proc trace_chain {index} {
     return -1
 }
 
-report [expr {[llength $plain_flops] == 0}] "every flop is a scan flop ([llength $plain_flops] are not)"
+report scan_flops [expr {[llength $plain_flops] == 0}] "every flop is a scan flop ([llength $plain_flops] are not)"
 
 # the head and tail flops of the partitions' chains shift their data input
 set astray 0
@@ -244,19 +261,19 @@ foreach inst $hop_flops {
     }
 }
 if {[llength $hop_flops] > 0} {
-    report [expr {$astray == 0}] "[llength $hop_flops] head and tail flops take their data input in shift ($astray do not)"
+    report hop_flops [expr {$astray == 0}] "[llength $hop_flops] head and tail flops take their data input in shift ($astray do not)"
 }
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set length [trace_chain $chain]
-    report [expr {$length > 0}] "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] ($length flops)"
+    report chains [expr {$length > 0}] "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] ($length flops)"
     lappend lengths $length
 }
 set stitched [tcl::mathop::+ {*}$lengths]
-report [expr {$stitched == [llength $scan_flops]}] "chains hold all [llength $scan_flops] scan flops ($stitched stitched)"
+report chains [expr {$stitched == [llength $scan_flops]}] "chains hold all [llength $scan_flops] scan flops ($stitched stitched)"
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-report [expr {$shortest > 0 && ($longest - $shortest) <= 0.1 * $longest}] "chain lengths $shortest to $longest within 10%"
+report chain_balance [expr {$shortest > 0 && ($longest - $shortest) <= 0.1 * $longest}] "chain lengths $shortest to $longest within 10%"
 
 # memories keep their halo free of cells
 proc check_keepouts {halo} {
@@ -279,15 +296,15 @@ proc check_keepouts {halo} {
             }
         }
     }
-    report [expr {$intruders == 0}] "no cell within $halo um of a macro ($intruders found)"
+    report keepouts [expr {$intruders == 0}] "no cell within $halo um of a macro ($intruders found)"
 }
 check_keepouts 2.0
 
 if {$level eq "ofe_strip"} {
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    report [expr {abs($utilization - 52.0) <= 3.0}] [format "utilization %.1f%%, 52%% asked" $utilization]
+    report utilization [expr {abs($utilization - 52.0) <= 3.0}] [format "utilization %.1f%%, 52%% asked" $utilization]
     set aspect [expr {$die_height / $die_width}]
-    report [expr {$aspect >= 1.5 && $aspect <= 1.7}] [format "height over width %.2f, about 1.6 asked" $aspect]
+    report aspect [expr {$aspect >= 1.5 && $aspect <= 1.7}] [format "height over width %.2f, about 1.6 asked" $aspect]
 
     check_memory u_linebuf?u_mem0?u_ram right
     check_memory u_linebuf?u_mem1?u_ram right
@@ -297,7 +314,7 @@ if {$level eq "ofe_strip"} {
     check_memory u_ring?u_mem1?u_ram left
     set ring [memory u_ring?u_mem0?u_ram]
     if {$ring ne ""} {
-        report [expr {[lindex $core 2] - [lindex [box $ring] 2] < 1.0}] "prediction ring at the right edge"
+        report memories [expr {[lindex $core 2] - [lindex [box $ring] 2] < 1.0}] "prediction ring at the right edge"
     }
 
     foreach pattern {pix_* prior_* post_*} {
@@ -311,7 +328,7 @@ if {$level eq "ofe_strip"} {
     for {set copy 0} {$copy < 4} {incr copy} {
         set inst [$block findInst u_strip$copy]
         if {$inst eq "NULL"} {
-            report 0 "copy u_strip$copy placed"
+            report copies 0 "copy u_strip$copy placed"
             continue
         }
         lappend copies [box $inst]
@@ -319,11 +336,11 @@ if {$level eq "ofe_strip"} {
     if {[llength $copies] == 4} {
         for {set copy 1} {$copy < 4} {incr copy} {
             set gap [expr {[lindex $copies $copy 0] - [lindex $copies [expr {$copy - 1}] 2]}]
-            report [expr {$gap >= 0 && $gap <= 12.0}] [format "channel left of u_strip$copy %.2f um, at most 12" $gap]
-            report [expr {[lindex $copies $copy 1] == [lindex $copies 0 1]}] "u_strip$copy in the row of u_strip0"
+            report channels [expr {$gap >= 0 && $gap <= 12.0}] [format "channel left of u_strip$copy %.2f um, at most 12" $gap]
+            report copies [expr {[lindex $copies $copy 1] == [lindex $copies 0 1]}] "u_strip$copy in the row of u_strip0"
         }
         set strip_height [expr {[lindex $copies 0 1] - $die_y0}]
-        report [expr {$strip_height >= 90.0 && $strip_height <= 120.0}] [format "strip below the copies %.1f um tall" $strip_height]
+        report copies [expr {$strip_height >= 90.0 && $strip_height <= 120.0}] [format "strip below the copies %.1f um tall" $strip_height]
     }
     foreach pair {u_priordist u_rowdist u_postmerge} {
         check_memory $pair?u_mem0?u_ram right
@@ -337,9 +354,19 @@ if {$level eq "ofe_strip"} {
     }
 }
 
+foreach name $pending {
+    if {$name ni $missed} {
+        puts "FAIL pending row targets.$level.$name, under which nothing fails"
+        incr failures
+    }
+}
 if {$failures > 0} {
     puts "check_targets $level: $failures targets missed"
     exit 1
+}
+if {[llength $missed] > 0} {
+    puts "check_targets $level: open, [llength [lsort -unique $missed]] pending targets missed"
+    exit 0
 }
 puts "check_targets $level: all targets met"
 exit 0
