@@ -15,7 +15,7 @@ set core_clock core_clk
 set axil_clock axil_clk
 set test_clock core_clk
 set test_delay 0
-set test_inputs [get_ports {scan_in* test_mode scan_en rst_n}]
+set test_inputs [get_ports {scan_in* test_mode scan_en scan_clk* rst_n}]
 source [file join [file dirname [info script]] ofe_top.ports.sdc]
 set_input_delay {*}[at_mean_arrival $axil_clock] -max 0 [get_ports axil_rst_n]
 set_input_delay {*}[at_mean_arrival $axil_clock] -min 0 [get_ports axil_rst_n]

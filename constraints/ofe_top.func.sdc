@@ -14,7 +14,7 @@ set core_clock core_clk
 set axil_clock axil_clk
 set test_clock core_clk
 set test_delay 0
-set test_inputs [get_ports {scan_in* test_mode scan_en}]
+set test_inputs [get_ports {scan_in* test_mode scan_en scan_clk*}]
 source [file join [file dirname [info script]] ofe_top.ports.sdc]
 
 # Both resets enter two-flop synchronizers and may change at any time. They
