@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is one run of the layout flow that decided something. Slacks are
+at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with scan
+flops, 5% derates and the clock uncertainty in, on ideal clocks and wires
+estimated from the placement. Hold is shown before any hold repair. Area is
+the placed standard-cell area, taps included, without memories or copies.
+Overflow and DRC counts need a routed layout and are empty until then.
+
+=====================================  ========  ====================  ========  =========  ========  ========  =====  ==========
+run                                    commit    stage reached         WNS (ps)  TNS (ps)   hold (ps) overflow  DRC    area (um2)
+=====================================  ========  ====================  ========  =========  ========  ========  =====  ==========
+:doc:`r01_strip_first_placement`       fcb0dce   detailed placement    -157.6    -16,308    -8.1                       12,067
+:doc:`r02_top_first_placement`         fcb0dce   detailed placement    -11.8     -22        -6.5                       3,610
+=====================================  ========  ====================  ========  =========  ========  ========  =====  ==========
