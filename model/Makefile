@@ -4,7 +4,7 @@ RUMUR ?= rumur
 CC ?= cc
 THREADS ?= 4
 
-MODELS := exchange
+MODELS := exchange ring
 
 .PHONY: model cases
 .SECONDARY:
