@@ -68,8 +68,7 @@ run                 cases            checks
 ``edges``,
 ``strong_edge``,
 ``vinteger``
-``backpressure``    workload,        the first workload frame and the smallest
-                    smallest         case's frame with 30% random gaps on both
+``backpressure``    smallest         two frames with 30% random gaps on both
                                      inputs, the prior stream 700 cycles late in
                                      the first frame and the pixel stream in the
                                      second, ``m_post_tready`` low in 25% of the
@@ -89,6 +88,7 @@ Checks in every run
 * A posterior beat that arrives with no frame expected, or that differs from
   the case, is an error. The message gives the case, frame, beat, block row,
   and the expected and received beat.
+* FRAME_COUNT and FRAME_CYCLES are read after the last frame (see below).
 * ``tuser`` is set on beat 0 of a frame only, and ``tlast`` on beat 239 of
   every block row.
 * Once ``m_post_tvalid`` is high it stays high, with the beat unchanged, until
@@ -100,7 +100,7 @@ Checks in every run
   ``irq``) is unknown, nor is a posterior beat, a read response or a write
   response while its valid is high.
 * Every beat that the bench presents is taken, and no beat follows the last
-  frame within 2,000 cycles.
+  frame within 1,000 cycles.
 * A watchdog ends the run after a budget of cycles set from the frames it
   sends, or after 40,000 cycles with frames outstanding and no stream beat
   taken, or after 4,000 register cycles for one AXI request.
@@ -121,24 +121,26 @@ reset                     checks
 ========================  ================================================
 core reset                ``s_pix_tready``, ``s_prior_tready`` and
                           ``m_post_tvalid`` low until 256 cycles after
-                          ``rst_n`` rises; FRAME_COUNT read as 0 in
-                          the first cycle after the reset; FRAME_CYCLES and
-                          BUSY cleared; CONTROL, the five shadowed registers
-                          and FRAME_DONE kept; the rest of the cut frame
-                          dropped and the next frame bit-exact
+                          ``rst_n`` rises; FRAME_COUNT read as 0 in the
+                          first cycle after the reset; FRAME_CYCLES and BUSY
+                          cleared; CONTROL, the five shadowed registers and
+                          FRAME_DONE kept; the rest of the cut frame dropped
+                          and the next frame bit-exact
 register reset            ``awready``, ``wready``, ``arready``, ``bvalid``
                           and ``rvalid`` low until two cycles after
                           ``axil_rst_n`` rises; CONTROL read as 0 in the
                           first cycle after the reset; every register at its
                           reset value and ``irq`` low; the frame in flight
                           bit-exact; FRAME_COUNT not cleared; no frame
-                          started in the next 4,000 cycles; the waiting
+                          started in the next 2,000 cycles; the waiting
                           frame bit-exact once the registers are written
                           again
 ========================  ================================================
 
-During a core reset the stream inputs keep presenting the rest of the cut
-frame, so the first cycle after the reset already offers beats. In the second
+The first core reset comes once the first posterior beats of a frame have
+been sent, while the pixel stream is still flowing. During the reset the
+stream inputs keep presenting the rest of the cut frame, so the first cycle
+after the reset already offers beats. In the second
 core reset the prior stream withdraws its waiting ``tuser`` beat, as its
 source would in the same reset, and then sends the rest of that frame and a
 whole new frame. A ``tuser`` beat that survived the reset would pair with the

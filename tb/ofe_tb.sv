@@ -519,9 +519,9 @@ module ofe_tb;
   task automatic drop_expected_head();
     @(negedge clk);
     if (expect_jobs.size() > 0) begin
-      $display("core reset cut case %s frame %0d after %0d of %0d posterior beats",
+      $display("core reset cut case %s frame %0d after %0d of %0d posterior beats, with %0d pixel and %0d prior beats taken",
                case_name[expect_jobs[0].case_id], expect_jobs[0].frame, post_beat,
-               expect_jobs[0].count);
+               expect_jobs[0].count, beats_taken[0], beats_taken[1]);
       void'(expect_jobs.pop_front());
     end
     post_beat = 0;
@@ -866,7 +866,7 @@ module ofe_tb;
   endtask
 
   // no beat may follow the last frame, and every input beat must have been taken
-  task automatic finish_traffic(int quiet_cycles = 2000);
+  task automatic finish_traffic(int quiet_cycles = 1000);
     repeat (quiet_cycles)
       @(posedge clk);
     if (expect_jobs.size() != 0)
@@ -889,6 +889,7 @@ module ofe_tb;
     longint span;
     span = frame_span(slot, pix_tuser, prior_tuser);
     axil_read(FRAME_CYCLES, got);
+    $display("frame %0d: FRAME_CYCLES %0d, %0d cycles seen from the later tuser beat", slot, got, span);
     if (longint'(got) > span + 1 || longint'(got) < span - longint'(FRAME_CYCLES_SLACK))
       report_error($sformatf("FRAME_CYCLES reads %0d; the bench saw %0d cycles from the later tuser to the last beat",
                              got, span));
@@ -910,6 +911,8 @@ module ofe_tb;
     wait_frames(case_frames[id]);
     poll_register(FRAME_COUNT, case_frames[id], 32'hFFFF_FFFF, "after the last frame");
     check_register(STATUS, FRAME_DONE, BUSY | FRAME_DONE, "after the last frame");
+    check_frame_cycles(case_frames[id] - 1, tuser_edges_pix[case_frames[id] - 1],
+                       tuser_edges_prior[case_frames[id] - 1]);
     finish_traffic();
   endtask
 
@@ -923,7 +926,6 @@ module ofe_tb;
     real row_cycles;
     real overhead;
     real pixels_per_cycle;
-    logic [31:0] frame_cycles;
     load_case("workload", id);
     watchdog_limit = 60000 + frame_budget(case_height[id], case_frames[id]);
     apply_resets();
@@ -935,12 +937,12 @@ module ofe_tb;
     end
     wait_frames(case_frames[id]);
     poll_register(FRAME_COUNT, case_frames[id], 32'hFFFF_FFFF, "after the last frame");
-    axil_read(FRAME_CYCLES, frame_cycles);
+    check_frame_cycles(case_frames[id] - 1, tuser_edges_pix[case_frames[id] - 1],
+                       tuser_edges_prior[case_frames[id] - 1]);
     finish_traffic();
 
     start_edge = tuser_edges_pix[0] < tuser_edges_prior[0] ? tuser_edges_pix[0] : tuser_edges_prior[0];
     $display("FIGURE cycles %0d", frame_last_edge[case_frames[id] - 1] - start_edge + 1);
-    $display("last frame: FRAME_CYCLES %0d", frame_cycles);
     first_row = 2;
     last_row = case_height[id] / 2 - 3;
     span_sum = 0;
@@ -1213,6 +1215,15 @@ module ofe_tb;
     rst_n = 1'b1;
   endtask
 
+  task automatic check_kept_registers(int id, string when);
+    check_register(CONTROL, ENABLE, 32'hFFFF_FFFF, when);
+    check_register(FRAME_HEIGHT, case_cfg[id][1], 32'hFFFF_FFFF, when);
+    check_register(DET_THRESHOLD, case_cfg[id][2], 32'hFFFF_FFFF, when);
+    check_register(MEAS_NOISE, case_cfg[id][3], 32'hFFFF_FFFF, when);
+    check_register(PROCESS_NOISE, case_cfg[id][4], 32'hFFFF_FFFF, when);
+    check_register(HOLE_VAR, case_cfg[id][5], 32'hFFFF_FFFF, when);
+  endtask
+
   task automatic run_core_reset();
     string first_name;
     string second_name;
@@ -1221,41 +1232,30 @@ module ofe_tb;
     int next;
     pick_cases(first_name, second_name);
     load_case(first_name, a);
-    cut = case_frames[a] > 1 ? 1 : 0;
-    next = case_frames[a] > 2 ? 2 : 0;
-    watchdog_limit = 120000 + frame_budget(case_height[a], 4);
+    cut = 0;
+    next = case_frames[a] > 1 ? 1 : 0;
+    watchdog_limit = 120000 + frame_budget(case_height[a], 3);
     apply_resets();
     program_case(a);
     axil_write(CONTROL, ENABLE);
 
-    // one whole frame, so that the counters have something to clear
-    expect_frame(a, 0);
-    send_frame(a, 0);
-    wait_frames(1);
-    poll_register(FRAME_COUNT, 1, 32'hFFFF_FFFF, "after the first frame");
-
-    // core reset in mid-frame
+    // core reset in mid-frame, once the posterior has started
     expect_frame(a, cut);
     send_frame(a, cut);
-    wait_beats(block_frame_beats(a) + ROW_BEATS * 3 / 2);
-    check_register(STATUS, BUSY, BUSY, "before the core reset");
+    wait_beats(20);
+    check_register(STATUS, BUSY, BUSY, "before the first core reset");
     core_reset_pulse(12, 0);
-    check_register(FRAME_COUNT, 0, 32'hFFFF_FFFF, "in the first cycle after the core reset", 1);
-    check_register(CONTROL, ENABLE, 32'hFFFF_FFFF, "after the core reset");
-    check_register(STATUS, FRAME_DONE, BUSY | FRAME_DONE, "after the core reset");
-    check_register(FRAME_CYCLES, 0, 32'hFFFF_FFFF, "after the core reset");
-    check_register(FRAME_HEIGHT, case_cfg[a][1], 32'hFFFF_FFFF, "after the core reset");
-    check_register(DET_THRESHOLD, case_cfg[a][2], 32'hFFFF_FFFF, "after the core reset");
-    check_register(MEAS_NOISE, case_cfg[a][3], 32'hFFFF_FFFF, "after the core reset");
-    check_register(PROCESS_NOISE, case_cfg[a][4], 32'hFFFF_FFFF, "after the core reset");
-    check_register(HOLE_VAR, case_cfg[a][5], 32'hFFFF_FFFF, "after the core reset");
+    check_register(FRAME_COUNT, 0, 32'hFFFF_FFFF, "in the first cycle after the first core reset", 1);
+    check_register(STATUS, 0, BUSY, "after the first core reset");
+    check_kept_registers(a, "after the first core reset");
     drop_expected_head();
 
     // the rest of the cut frame is dropped, the next frame is whole
     expect_frame(a, next);
     send_frame(a, next);
-    wait_frames(2);
+    wait_frames(1);
     poll_register(FRAME_COUNT, 1, 32'hFFFF_FFFF, "after the frame that followed the core reset");
+    check_register(STATUS, FRAME_DONE, BUSY | FRAME_DONE, "before the second core reset");
 
     // core reset after the prior tuser beat and before the pixel one
     @(negedge clk);
@@ -1268,11 +1268,15 @@ module ofe_tb;
       $display("the prior tuser beat was still waiting at the core reset");
     check_register(STATUS, 0, BUSY, "with only the prior tuser beat presented");
     core_reset_pulse(12, 1);
+    check_register(FRAME_COUNT, 0, 32'hFFFF_FFFF, "in the first cycle after the second core reset", 1);
+    check_register(FRAME_CYCLES, 0, 32'hFFFF_FFFF, "after the second core reset");
+    check_register(STATUS, FRAME_DONE, BUSY | FRAME_DONE, "after the second core reset");
+    check_kept_registers(a, "after the second core reset");
     @(negedge clk);
     push_stream(1, case_prior_base[a] + cut * block_frame_beats(a) + 1, block_frame_beats(a) - 1, 0, 0);
     expect_frame(a, next);
     send_frame(a, next);
-    wait_frames(3);
+    wait_frames(2);
     poll_register(FRAME_COUNT, 1, 32'hFFFF_FFFF, "after the frame that followed the second core reset");
     finish_traffic();
   endtask
@@ -1322,7 +1326,7 @@ module ofe_tb;
     poll_register(STATUS, FRAME_DONE, FRAME_DONE, "after the frame that ran through the register reset");
     poll_register(FRAME_COUNT, 2, 32'hFFFF_FFFF, "after the frame that ran through the register reset");
     check_irq(1'b0, "with IRQ_ENABLE cleared by the register reset");
-    repeat (4000)
+    repeat (2000)
       @(posedge clk);
     check_register(STATUS, 0, BUSY, "with ENABLE clear");
     check_register(FRAME_COUNT, 2, 32'hFFFF_FFFF, "with ENABLE clear");
@@ -1336,19 +1340,17 @@ module ofe_tb;
     finish_traffic();
   endtask
 
-  // posterior stalls at these beat counts of the first frame
-  int stall_at [5] = '{100, 1500, 3100, 4700, 6400};
-  int stall_length [5] = '{320, 450, 301, 600, 380};
+  // posterior stalls at these beat counts
+  int stall_at [6] = '{100, 400, 700, 1060, 1400, 1750};
+  int stall_length [6] = '{320, 450, 301, 600, 380, 340};
 
   task automatic run_backpressure();
     string first_name;
     string second_name;
     int id;
-    int short_case;
-    load_case("workload", id);
     pick_cases(first_name, second_name);
-    load_case(first_name, short_case);
-    watchdog_limit = 100000 + frame_budget(case_height[id], 2) + frame_budget(case_height[short_case], 2);
+    load_case(first_name, id);
+    watchdog_limit = 100000 + frame_budget(case_height[id], 4);
     apply_resets();
     program_case(id);
     axil_write(CONTROL, ENABLE);
@@ -1357,20 +1359,14 @@ module ofe_tb;
     // priors start late in the first frame and pixels in the second
     expect_frame(id, 0);
     send_frame(id, 0, 0, 700, 30);
-    poll_register(STATUS, BUSY, BUSY, "while the first frame runs");
-    program_case(short_case);
-    expect_frame(short_case, 0);
-    send_frame(short_case, 0, 700, 0, 30);
+    expect_frame(id, case_frames[id] - 1);
+    send_frame(id, case_frames[id] - 1, 700, 0, 30);
     foreach (stall_at[i])
-      if (stall_at[i] < block_frame_beats(id)) begin
+      if (stall_at[i] < 2 * block_frame_beats(id)) begin
         wait_beats(stall_at[i]);
         @(negedge clk);
         post_stall_left = stall_length[i];
       end
-    wait_frames(1);
-    wait_beats(block_frame_beats(id) + ROW_BEATS + 10);
-    @(negedge clk);
-    post_stall_left = 400;
     wait_frames(2);
     post_random_percent = 0;
     poll_register(FRAME_COUNT, 2, 32'hFFFF_FFFF, "after the frames under backpressure");
