@@ -49,14 +49,14 @@ define refresh_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# one layout stage: level, stage, script, previous database, libraries
+# one layout stage: level, stage, script, previous database
 define run_stage
 	@mkdir -p $(@D)
 	@echo "$(2) $(1)"
 	@LEVEL=$(1) STAGE=$(2) SCRIPT=$(3) PREVIOUS=$(4) STAGE_DIR=$(@D) \
 	NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	LEF_FILES="$(CELL_LEFS) $(EXTRA_LEFS_$(1))" LIB_FILES="$(SS_LIBS) $(EXTRA_LIBS_$(1))" \
-	DONT_USE="$(DONT_USE)" PNR_SETTINGS=$(PNR_SETTINGS) \
+	DONT_USE="$(DONT_USE)" \
 	$(PNR) flow/lib/run.tcl > $(@D)/$(2).log 2>&1 || { tail -20 $(@D)/$(2).log; exit 1; }
 	@grep -h '^floorplan:\|^scan:' $(@D)/$(2).log || true
 	@cat $(@D)/$(2).summary.rpt 2>/dev/null || true
@@ -93,22 +93,22 @@ synth-top: $(TOP)/synth/ofe_top.v
 # layout stages of one level: floorplan, power grid, global and detailed placement
 define layout_stages
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(EXTRA_DEPS_$(1)) FORCE
-	$$(call refresh_hash,$$(filter-out FORCE,$$^) $(FLOW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard constraints/$(1).*),$(CELL_LEFS) $(SS_LIBS) $(DONT_USE))
+	$$(call refresh_hash,$$(filter-out FORCE,$$^) $(FLOW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard constraints/$(1).*) $(EXTRA_LIBS_$(1)),$(CELL_LEFS) $(SS_LIBS) $(DONT_USE))
 $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha
 	$$(call run_stage,$(1),floorplan,floorplan,)
 
 $(BUILD)/$(1)/pdn/inputs.sha: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
-	$$(call refresh_hash,$$(filter-out FORCE,$$^) $(FLOW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl,)
+	$$(call refresh_hash,$$(filter-out FORCE,$$^) $(FLOW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(wildcard constraints/$(1).*) $(EXTRA_LIBS_$(1)),)
 $(BUILD)/$(1)/pdn/pdn.odb: $(BUILD)/$(1)/pdn/inputs.sha
 	$$(call run_stage,$(1),pdn,pdn,$(BUILD)/$(1)/floorplan/floorplan.odb)
 
 $(BUILD)/$(1)/global/inputs.sha: $(BUILD)/$(1)/pdn/pdn.odb FORCE
-	$$(call refresh_hash,$$(filter-out FORCE,$$^) $(FLOW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/place.tcl,)
+	$$(call refresh_hash,$$(filter-out FORCE,$$^) $(FLOW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(wildcard constraints/$(1).*) $(EXTRA_LIBS_$(1)),)
 $(BUILD)/$(1)/global/global.odb: $(BUILD)/$(1)/global/inputs.sha
 	$$(call run_stage,$(1),global,place,$(BUILD)/$(1)/pdn/pdn.odb)
 
 $(BUILD)/$(1)/detailed/inputs.sha: $(BUILD)/$(1)/global/global.odb FORCE
-	$$(call refresh_hash,$$(filter-out FORCE,$$^) $(FLOW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/place.tcl,)
+	$$(call refresh_hash,$$(filter-out FORCE,$$^) $(FLOW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(wildcard constraints/$(1).*) $(EXTRA_LIBS_$(1)),)
 $(BUILD)/$(1)/detailed/detailed.odb: $(BUILD)/$(1)/detailed/inputs.sha
 	$$(call run_stage,$(1),detailed,place,$(BUILD)/$(1)/global/global.odb)
 endef
@@ -132,8 +132,9 @@ $(STRIP)/views/inputs.sha: $(STRIP)/detailed/detailed.odb FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/common.tcl flow/flow.mk tools/tools.mk constraints/ofe_strip.func.sdc constraints/ofe_strip.ports.sdc,$(SS_LIBS) $(FF_LIBS) $(TT_LIBS))
 $(STRIP)/views/ofe_strip.lef: $(STRIP)/views/inputs.sha
 	@mkdir -p $(@D)/sdc
-	sed '/set_driving_cell/d' constraints/ofe_strip.func.sdc > $(@D)/sdc/ofe_strip.func.sdc
-	cp constraints/ofe_strip.ports.sdc $(@D)/sdc/
+	@sed '/set_driving_cell/d' constraints/ofe_strip.func.sdc > $(@D)/sdc/ofe_strip.func.sdc
+	@cp constraints/ofe_strip.ports.sdc $(@D)/sdc/
+	@echo "views ofe_strip"
 	@for corner in SS FF TT; do \
 		case $$corner in SS) libs="$(SS_LIBS)";; FF) libs="$(FF_LIBS)";; TT) libs="$(TT_LIBS)";; esac; \
 		LEVEL=ofe_strip CORNER=$$corner PREVIOUS=$(STRIP)/detailed/detailed.odb STAGE_DIR=$(@D) \

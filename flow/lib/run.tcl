@@ -15,10 +15,12 @@ if {$::env(PREVIOUS) eq ""} {
 }
 read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE)
-if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
-    source $::env(PNR_SETTINGS)
+if {[info exists power_layer_rc]} {
+    foreach {layer resistance} $power_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
 }
+set_dont_use $::env(DONT_USE)
 
 source flow/$level/$::env(SCRIPT).tcl
 save_stage $stage

@@ -9,6 +9,9 @@ if {$stage eq "global"} {
 } else {
     estimate_parasitics -placement
     repair_design
+    estimate_parasitics -placement
+    write_timing_reports design_repaired
+    repair_timing -setup
     detailed_placement
     improve_placement
     check_placement
