@@ -13,4 +13,6 @@ run                                    commit    stage reached         WNS (ps) 
 =====================================  ========  ====================  ========  =========  ========  ========  =====  ==========
 :doc:`r01_strip_first_placement`       fcb0dce   detailed placement    -157.6    -16,308    -8.1                       12,067
 :doc:`r02_top_first_placement`         fcb0dce   detailed placement    -11.8     -22        -6.5                       3,610
+:doc:`r03_placement_setup_repair`      f10b851   detailed placement    -47.6     -903       -8.9                       11,214
+:doc:`r03_placement_setup_repair` top  f10b851   detailed placement    75.6      0          -477.6                     3,649
 =====================================  ========  ====================  ========  =========  ========  ========  =====  ==========
