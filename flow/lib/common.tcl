@@ -76,6 +76,7 @@ proc save_stage {name} {
     set folder $::env(STAGE_DIR)
     write_db $folder/$name.odb
     write_def $folder/$name.def
+    write_verilog $folder/$name.v
 }
 
 proc write_timing_reports {name} {
