@@ -1,12 +1,9 @@
-# Floorplan and scan targets of one level, from its placed DEF and its flow
-# settings. A missed target prints FAIL and the script exits 1, unless
-# signoff/pending lists it under targets.LEVEL.NAME, which prints OPEN. A
-# design that cannot be read fails, and so does a pending row under which
-# nothing fails.
 set level $::env(LEVEL)
 set failures 0
 set missed {}
 
+# A miss listed in signoff/pending as targets.LEVEL.NAME prints OPEN and
+# lets the run pass, as sign-off does with its own rows.
 set pending {}
 if {[file exists signoff/pending]} {
     set file [open signoff/pending]
@@ -140,6 +137,8 @@ set high [$settings eval {set max_routing_layer}]
 set chains [$settings eval {set chain_count}]
 interp delete $settings
 set top_layer [expr {$level eq "ofe_strip" ? "M6" : "M7"}]
+set asked_chains [expr {$level eq "ofe_strip" ? 7 : 4}]
+report chains [expr {$chains == $asked_chains}] "$chains scan chains in the flow, $asked_chains asked"
 report routing_layers [expr {$low eq "M2" && $high eq $top_layer}] "signal routing on $low to $high, M2 to $top_layer asked"
 set tech [[ord::get_db] getTech]
 set highest [[$tech findLayer $top_layer] getRoutingLevel]
