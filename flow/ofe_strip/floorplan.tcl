@@ -12,16 +12,20 @@ set band_top 32.4
 set core_rows [expr {int(ceil(($band_top - $margin + 2 * $memory_height + $halo) / $row))}]
 set core_height [expr {$core_rows * $row}]
 
-set flops 0
+set scan_growth 0.0
 foreach inst [[block] getInsts] {
-    if {[scan_twin [[$inst getMaster] getName]] ne ""} {
-        incr flops
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set wider [expr {[[[ord::get_db] findMaster $twin] getWidth] - [$master getWidth]}]
+        set scan_growth [expr {$scan_growth + [microns $wider] * [microns [$master getHeight]]}]
     }
 }
-set scan_growth [expr {$flops * (0.3645 - 0.2916)}]
-set placed_area [expr {([standard_cell_area] + $scan_growth) * 1.08}]
+set repair_growth 1.08
+set least_channel 20.0
+set placed_area [expr {([standard_cell_area] + $scan_growth) * $repair_growth}]
 set core_width [expr {($placed_area + [macro_area]) / ($utilization * $core_height)}]
-set core_width [expr {max($core_width, 3 * $memory_width + 2 * 20.0)}]
+set core_width [expr {max($core_width, 3 * $memory_width + 2 * $least_channel)}]
 set core_width [snap $core_width 0.432]
 puts "floorplan: core $core_width x $core_height um, [format %.0f $placed_area] um2 of cells expected"
 
