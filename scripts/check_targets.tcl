@@ -274,6 +274,45 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 report chain_balance [expr {$shortest > 0 && ($longest - $shortest) <= 0.1 * $longest}] "chain lengths $shortest to $longest within 10%"
 
+# every clock gate takes scan_en on its test enable, through buffers and
+# pairs of inverters only
+proc driving_port {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach port [$net getBTerms] {
+            return [expr {$inverted ? "" : [$port getName]}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^INV} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^BUF} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set gates 0
+set astray 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        incr astray
+    }
+}
+report clock_gates [expr {$astray == 0}] "$gates clock gates take scan_en on their test enable ($astray do not)"
+
 # memories keep their halo free of cells
 proc check_keepouts {halo} {
     global block
