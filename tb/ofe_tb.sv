@@ -502,7 +502,6 @@ module ofe_tb;
   int frames_done = 0;
   longint frame_first_edge [MAX_FRAMES];
   longint frame_last_edge [MAX_FRAMES];
-  int frame_rows [MAX_FRAMES];
   longint row_start_edge [MAX_FRAMES][MAX_BLOCK_ROWS];
 
   task automatic expect_frame(int id, int frame);
@@ -563,7 +562,6 @@ module ofe_tb;
         post_beat++;
         if (post_beat == job.count) begin
           frame_last_edge[slot] = cycle;
-          frame_rows[slot] = job.count / ROW_BEATS * 2;
           frames_done++;
           post_beat = 0;
           void'(expect_jobs.pop_front());
@@ -945,6 +943,10 @@ module ofe_tb;
     $display("FIGURE cycles %0d", frame_last_edge[case_frames[id] - 1] - start_edge + 1);
     first_row = 2;
     last_row = case_height[id] / 2 - 3;
+    if (last_row <= first_row) begin
+      report_error("the workload frames are too short to measure the row time");
+      return;
+    end
     span_sum = 0;
     row_sum = 0;
     for (int f = 0; f < case_frames[id]; f++) begin
