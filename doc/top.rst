@@ -43,10 +43,16 @@ used, since rows are counted.
 
 A ready input cannot go through a flop before it is used, because the valid
 register behind it has to change at the edge of the handshake. So
-``m_post_tready`` drives the load enable of the output register and of its
-two-entry queue directly, and ``s_axil_bready`` and ``s_axil_rready`` drive
-the next state of ``bvalid`` and ``rvalid``. Every other input goes into a
-flop first.
+``m_post_tready`` drives the enable of the output register's clock gate and
+the read pointer of its two-entry queue directly, and ``s_axil_bready`` and
+``s_axil_rready`` drive the next state of ``bvalid`` and ``rvalid``. Every
+other input goes into a flop first.
+
+Wide data registers that load only on some cycles are clocked through
+``ofe_clock_gate``, with ``scan_en`` on the test enable. These are the copies'
+output registers in both distributors, the hold queues of both input streams,
+the shadows, and the input registers, queue and output register of the
+posterior merge. Control registers keep their enables in logic.
 
 Frame control
 -------------

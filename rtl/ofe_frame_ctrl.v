@@ -1,6 +1,7 @@
 module ofe_frame_ctrl (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   input  [127:0] s_pix_tdata,
   input          s_pix_tvalid,
@@ -70,6 +71,7 @@ module ofe_frame_ctrl (
   ofe_stream_in u_pix_in (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .allow(allow),
     .tdata(s_pix_tdata),
     .tvalid(s_pix_tvalid),
@@ -84,6 +86,7 @@ module ofe_frame_ctrl (
   ofe_stream_in u_prior_in (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .allow(allow),
     .tdata(s_prior_tdata),
     .tvalid(s_prior_tvalid),
@@ -178,13 +181,20 @@ module ofe_frame_ctrl (
       cfg_frame_height <= height_limited;
   end
 
-  always @(posedge clk) begin
-    if (start) begin
-      cfg_det_threshold <= det_threshold;
-      cfg_meas_noise <= meas_noise;
-      cfg_process_noise <= process_noise;
-      cfg_hole_var <= hole_var;
-    end
+  wire shadow_clock;
+
+  ofe_clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clock)
+  );
+
+  always @(posedge shadow_clock) begin
+    cfg_det_threshold <= det_threshold;
+    cfg_meas_noise <= meas_noise;
+    cfg_process_noise <= process_noise;
+    cfg_hole_var <= hole_var;
   end
 
   // frame status

@@ -1,6 +1,7 @@
 module ofe_post_merge (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input  [10:0]  frame_height,
 
   input  [511:0] post_data,
@@ -203,17 +204,41 @@ module ofe_post_merge (
 
   // the port register loads on the ready pin itself, so a sent beat is replaced at the same edge
   wire out_load = !out_valid || m_post_tready;
+  wire out_clock;
+
+  ofe_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clk(out_clock)
+  );
   wire queue_pop = out_load && queue_count != 2'd0;
 
-  always @(posedge clk) begin
-    if (fetch_valid && !queue_write) begin
-      queue_data0 <= fetch_data;
-      queue_flags0 <= {fetch_end, fetch_last, fetch_user};
-    end
-    if (fetch_valid && queue_write) begin
-      queue_data1 <= fetch_data;
-      queue_flags1 <= {fetch_end, fetch_last, fetch_user};
-    end
+  wire queue_clock0;
+  wire queue_clock1;
+
+  ofe_clock_gate u_queue_gate0 (
+    .clk(clk),
+    .enable(fetch_valid && !queue_write),
+    .test_enable(scan_en),
+    .gated_clk(queue_clock0)
+  );
+
+  ofe_clock_gate u_queue_gate1 (
+    .clk(clk),
+    .enable(fetch_valid && queue_write),
+    .test_enable(scan_en),
+    .gated_clk(queue_clock1)
+  );
+
+  always @(posedge queue_clock0) begin
+    queue_data0 <= fetch_data;
+    queue_flags0 <= {fetch_end, fetch_last, fetch_user};
+  end
+
+  always @(posedge queue_clock1) begin
+    queue_data1 <= fetch_data;
+    queue_flags1 <= {fetch_end, fetch_last, fetch_user};
   end
 
   always @(posedge clk) begin
@@ -233,11 +258,9 @@ module ofe_post_merge (
     end
   end
 
-  always @(posedge clk) begin
-    if (out_load) begin
-      out_data <= queue_read ? queue_data1 : queue_data0;
-      {out_end, out_last, out_user} <= queue_read ? queue_flags1 : queue_flags0;
-    end
+  always @(posedge out_clock) begin
+    out_data <= queue_read ? queue_data1 : queue_data0;
+    {out_end, out_last, out_user} <= queue_read ? queue_flags1 : queue_flags0;
   end
 
   assign m_post_tdata = out_data;
@@ -336,12 +359,19 @@ module ofe_post_merge (
         end
       end
 
-      always @(posedge clk) begin
-        if (accept) begin
-          data <= post_data[128 * k +: 128];
-          index <= next_index;
-          odd <= next_odd;
-        end
+      wire hold_clock;
+
+      ofe_clock_gate u_hold_gate (
+        .clk(clk),
+        .enable(accept),
+        .test_enable(scan_en),
+        .gated_clk(hold_clock)
+      );
+
+      always @(posedge hold_clock) begin
+        data <= post_data[128 * k +: 128];
+        index <= next_index;
+        odd <= next_odd;
       end
     end
   endgenerate

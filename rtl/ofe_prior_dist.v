@@ -1,6 +1,7 @@
 module ofe_prior_dist (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   input          write_valid,
   output         write_ready,
@@ -203,12 +204,19 @@ module ofe_prior_dist (
         end
       end
 
-      always @(posedge clk) begin
-        if (loaded) begin
-          out_data <= return_word;
-          out_sof <= return_sof;
-          out_eol <= return_eol;
-        end
+      wire out_clock;
+
+      ofe_clock_gate u_out_gate (
+        .clk(clk),
+        .enable(loaded),
+        .test_enable(scan_en),
+        .gated_clk(out_clock)
+      );
+
+      always @(posedge out_clock) begin
+        out_data <= return_word;
+        out_sof <= return_sof;
+        out_eol <= return_eol;
       end
 
       assign prior_data[128 * k +: 128] = out_data;

@@ -1,6 +1,7 @@
 module ofe_row_dist (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   input          write_valid,
   output         write_ready,
@@ -212,12 +213,19 @@ module ofe_row_dist (
         end
       end
 
-      always @(posedge clk) begin
-        if (loaded) begin
-          out_data <= window_word;
-          out_sof <= return_sof;
-          out_eol <= return_eol;
-        end
+      wire out_clock;
+
+      ofe_clock_gate u_out_gate (
+        .clk(clk),
+        .enable(loaded),
+        .test_enable(scan_en),
+        .gated_clk(out_clock)
+      );
+
+      always @(posedge out_clock) begin
+        out_data <= window_word;
+        out_sof <= return_sof;
+        out_eol <= return_eol;
       end
 
       assign pix_data[128 * k +: 128] = out_data;

@@ -1,6 +1,7 @@
 module ofe_stream_in (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          allow,
 
   input  [127:0] tdata,
@@ -45,19 +46,32 @@ module ofe_stream_in (
   assign head_user = hold_empty ? pin_user : hold_user0;
   assign head_data = hold_empty ? pin_data : hold_data0;
 
-  always @(posedge clk) begin
-    if (hold_pop) begin
-      hold_data0 <= hold_data1;
-      hold_user0 <= hold_user1;
-    end
-    if (pin_to_hold && kept == 2'd0) begin
-      hold_data0 <= pin_data;
-      hold_user0 <= pin_user;
-    end
-    if (pin_to_hold && kept != 2'd0) begin
-      hold_data1 <= pin_data;
-      hold_user1 <= pin_user;
-    end
+  wire load_first = pin_to_hold && kept == 2'd0;
+  wire hold_clock0;
+  wire hold_clock1;
+
+  ofe_clock_gate u_hold_gate0 (
+    .clk(clk),
+    .enable(hold_pop || load_first),
+    .test_enable(scan_en),
+    .gated_clk(hold_clock0)
+  );
+
+  ofe_clock_gate u_hold_gate1 (
+    .clk(clk),
+    .enable(pin_to_hold && kept != 2'd0),
+    .test_enable(scan_en),
+    .gated_clk(hold_clock1)
+  );
+
+  always @(posedge hold_clock0) begin
+    hold_data0 <= load_first ? pin_data : hold_data1;
+    hold_user0 <= load_first ? pin_user : hold_user1;
+  end
+
+  always @(posedge hold_clock1) begin
+    hold_data1 <= pin_data;
+    hold_user1 <= pin_user;
   end
 
   // ready is a flop, so it is raised only while the beat in the pin register and one more still fit

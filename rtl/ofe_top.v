@@ -159,6 +159,7 @@ module ofe_top (
   ofe_frame_ctrl u_frame (
     .clk(clk),
     .rst_n(core_rst_n[0]),
+    .scan_en(scan_en),
     .s_pix_tdata(s_pix_tdata),
     .s_pix_tvalid(s_pix_tvalid),
     .s_pix_tready(s_pix_tready),
@@ -212,6 +213,7 @@ module ofe_top (
   ofe_row_dist u_rowdist (
     .clk(clk),
     .rst_n(core_rst_n[1]),
+    .scan_en(scan_en),
     .write_valid(pix_write_valid),
     .write_ready(pix_write_ready),
     .write_data(pix_write_data),
@@ -228,6 +230,7 @@ module ofe_top (
   ofe_prior_dist u_priordist (
     .clk(clk),
     .rst_n(core_rst_n[2]),
+    .scan_en(scan_en),
     .write_valid(prior_write_valid),
     .write_ready(prior_write_ready),
     .write_data(prior_write_data),
@@ -249,6 +252,7 @@ module ofe_top (
   ofe_post_merge u_postmerge (
     .clk(clk),
     .rst_n(core_rst_n[3]),
+    .scan_en(scan_en),
     .frame_height(cfg_frame_height),
     .post_data(post_data),
     .post_valid(post_valid),

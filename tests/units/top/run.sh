@@ -8,6 +8,7 @@ mkdir -p "$build"
 cd "$root"
 
 memory="rtl/ofe_sram_256x128.v tb/models/fakeram_256x128.v"
+gate="rtl/ofe_clock_gate.v tests/units/top/ICGx1_ASAP7_75t_R.v"
 failed=0
 
 run_bench() {
@@ -30,12 +31,12 @@ run_bench() {
 }
 
 run_bench tb_regs rtl/ofe_regs.v
-run_bench tb_frame_ctrl rtl/ofe_frame_ctrl.v rtl/ofe_stream_in.v
-run_bench tb_row_dist rtl/ofe_row_dist.v rtl/ofe_rr_arbiter.v $memory
-run_bench tb_prior_dist rtl/ofe_prior_dist.v rtl/ofe_rr_arbiter.v $memory
-run_bench tb_post_merge rtl/ofe_post_merge.v rtl/ofe_rr_arbiter.v $memory
+run_bench tb_frame_ctrl rtl/ofe_frame_ctrl.v rtl/ofe_stream_in.v $gate
+run_bench tb_row_dist rtl/ofe_row_dist.v rtl/ofe_rr_arbiter.v $memory $gate
+run_bench tb_prior_dist rtl/ofe_prior_dist.v rtl/ofe_rr_arbiter.v $memory $gate
+run_bench tb_post_merge rtl/ofe_post_merge.v rtl/ofe_rr_arbiter.v $memory $gate
 run_bench tb_top tests/units/top/strip_model.sv rtl/ofe_top.v rtl/ofe_reset_ctrl.v rtl/ofe_regs.v \
   rtl/ofe_frame_ctrl.v rtl/ofe_stream_in.v rtl/ofe_row_dist.v rtl/ofe_prior_dist.v rtl/ofe_post_merge.v \
-  rtl/ofe_xrelay.v rtl/ofe_scan_hop.v rtl/ofe_rr_arbiter.v rtl/ofe_sync.v rtl/ofe_clock_mux.v $memory
+  rtl/ofe_xrelay.v rtl/ofe_scan_hop.v rtl/ofe_rr_arbiter.v rtl/ofe_sync.v rtl/ofe_clock_mux.v $memory $gate
 
 exit $failed

@@ -49,6 +49,7 @@ module tb_frame_ctrl;
   ofe_frame_ctrl dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .s_pix_tdata(pix_tdata),
     .s_pix_tvalid(pix_tvalid),
     .s_pix_tready(pix_tready),

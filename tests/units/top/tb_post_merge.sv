@@ -23,6 +23,7 @@ module tb_post_merge;
   ofe_post_merge dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .frame_height(HEIGHT[10:0]),
     .post_data(post_data),
     .post_valid(post_valid),

@@ -23,6 +23,7 @@ module tb_prior_dist;
   ofe_prior_dist dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .write_valid(write_valid),
     .write_ready(write_ready),
     .write_data(write_data),
