@@ -48,7 +48,7 @@ module ofe_frame_ctrl (
   output         frame_done
 );
 
-  // input rings are written empty after a core reset
+  // inputs wait while the copies write their prediction rings empty after a core reset
   reg [8:0] init_count;
 
   always @(posedge clk) begin
