@@ -8,11 +8,11 @@ estimated from the placement. Hold is shown before any hold repair. Area is
 the placed standard-cell area, taps included, without memories or copies.
 Overflow and DRC counts need a routed layout and are empty until then.
 
-=====================================  ========  ====================  ========  =========  ========  ========  =====  ==========
-run                                    commit    stage reached         WNS (ps)  TNS (ps)   hold (ps) overflow  DRC    area (um2)
-=====================================  ========  ====================  ========  =========  ========  ========  =====  ==========
-:doc:`r01_strip_first_placement`       fcb0dce   detailed placement    -157.6    -16,308    -8.1                       12,067
-:doc:`r02_top_first_placement`         fcb0dce   detailed placement    -11.8     -22        -6.5                       3,610
-:doc:`r03_placement_setup_repair`      f10b851   detailed placement    -47.6     -903       -8.9                       11,214
-:doc:`r03_placement_setup_repair` top  f10b851   detailed placement    75.6      0          -477.6                     3,649
-=====================================  ========  ====================  ========  =========  ========  ========  =====  ==========
+=======================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
+run                                      commit     level      stage reached       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)
+=======================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
+:doc:`r01 <r01_strip_first_placement>`   fcb0dce    partition  detailed placement  -157.6    -16,308   -8.1                        12,067
+:doc:`r02 <r02_top_first_placement>`     fcb0dce    top        detailed placement  -11.8     -22       -6.5                        3,610
+:doc:`r03 <r03_placement_setup_repair>`  f10b851    partition  detailed placement  -47.6     -903      -8.9                        11,214
+:doc:`r03 <r03_placement_setup_repair>`  f10b851    top        detailed placement  75.6      0         -477.6                      3,649
+=======================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========

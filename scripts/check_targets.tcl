@@ -377,6 +377,16 @@ if {$level eq "ofe_strip"} {
             report channels [expr {$gap >= 0 && $gap <= 12.0}] [format "channel left of u_strip$copy %.2f um, at most 12" $gap]
             report copies [expr {[lindex $copies $copy 1] == [lindex $copies 0 1]}] "u_strip$copy in the row of u_strip0"
         }
+        set strayed 0
+        foreach inst $hop_flops {
+            regexp {^u_scan_hop(\d)} [$inst getName] -> copy
+            lassign [box $inst] x0 y0 x1 y1
+            lassign [lindex $copies $copy] cx0 cy0 cx1 cy1
+            if {$x0 < $cx0 || $x1 > $cx1 || $y1 > $cy0 || $y0 < $cy0 - 15.0} {
+                incr strayed
+            }
+        }
+        report hop_flops [expr {$strayed == 0}] "head and tail flops within 15 um under their copy ($strayed elsewhere)"
         set strip_height [expr {[lindex $copies 0 1] - $die_y0}]
         report copies [expr {$strip_height >= 90.0 && $strip_height <= 120.0}] [format "strip below the copies %.1f um tall" $strip_height]
     }

@@ -24,7 +24,7 @@ proc port_net {name} {
 }
 
 # The scan flop has more pins than the flop, so the instance is made anew
-# under the same name with the same nets.
+# under the same name, with the same nets and in the same region.
 proc replace_master {inst master} {
     set name [$inst getName]
     set nets {}
@@ -34,10 +34,14 @@ proc replace_master {inst master} {
             lappend nets [[$iterm getMTerm] getName] $net
         }
     }
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create [block] $master $name]
     foreach {pin net} $nets {
         [$inst findITerm $pin] connect $net
+    }
+    if {$region ne "NULL"} {
+        $region addInst $inst
     }
     return $inst
 }

@@ -53,6 +53,46 @@ set prior_span [pair u_priordist $prior_centre $pair_gap $memory_y]
 set pixel_span [pair u_rowdist $centre $pixel_gap $memory_y]
 set post_span [pair u_postmerge $post_centre $pair_gap $memory_y]
 
+# flops wired to a copy's pins of one kind, through buffers and inverters
+proc flops_at {copy prefix} {
+    set nets {}
+    foreach iterm [[find_instance u_strip$copy] getITerms] {
+        if {[string match $prefix* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set found {}
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match DFF* $master]} {
+                    lappend found $inst
+                } elseif {[regexp {^(BUF|INV)} $master]} {
+                    foreach pin [$inst getITerms] {
+                        if {[$pin getNet] ne $net && [$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+                            lappend further [$pin getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $further
+    }
+    return [lsort -unique $found]
+}
+
+proc fence {name box flops} {
+    set region [odb::dbRegion_create [block] $name]
+    odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+    foreach inst $flops {
+        $region addInst $inst
+    }
+    puts "floorplan: [llength $flops] flops in $name"
+}
+
 # The head and tail flops of each copy's chains stand under its scan pins,
 # so that only a short hop crosses between shift phases.
 for {set copy 0} {$copy < 4} {incr copy} {
@@ -65,13 +105,15 @@ for {set copy 0} {$copy < 4} {incr copy} {
     }
     set low [expr {[tcl::mathfunc::min {*}$pins] - 2.0}]
     set high [expr {[tcl::mathfunc::max {*}$pins] + 2.0}]
-    set region [odb::dbRegion_create [block] scan_hop$copy]
-    odb::dbBox_create $region [dbu $low] [dbu [expr {$copy_y - 10.0}]] [dbu $high] [dbu [expr {$copy_y - 2.16}]]
-    foreach inst [[block] getInsts] {
-        if {[string match u_scan_hop$copy?* [$inst getName]]} {
-            $region addInst $inst
-        }
-    }
+    fence scan_hop$copy [list $low [expr {$copy_y - 10.0}] $high [expr {$copy_y - 2.16}]] [flops_at $copy scan_]
+}
+
+# Each exchange relay stands in the channel between its two copies, level
+# with their exchange pins in the bottom band.
+for {set copy 0} {$copy < 3} {incr copy} {
+    set low [expr {$side + ($copy + 1) * $copy_width + $copy * $channel}]
+    set flops [lsort -unique [concat [flops_at $copy xr_] [flops_at [expr {$copy + 1}] xl_]]]
+    fence relay$copy [list $low $copy_y [expr {$low + $channel}] [expr {$copy_y + 32.4}]] $flops
 }
 
 tapcell -distance 25 \
