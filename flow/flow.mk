@@ -153,5 +153,5 @@ check-targets:
 		LEVEL=$$level DEF=$(BUILD)/$$level/$(CHECK_STAGE)/$(CHECK_STAGE).def \
 		LEF_FILES="$(CELL_LEFS) $(wildcard $(STRIP)/views/ofe_strip.lef)" \
 		openroad -exit -no_init scripts/check_targets.tcl > $(BUILD)/$$level/check_targets.log 2>&1 || status=1; \
-		grep '^PASS\|^FAIL\|^check_targets\|rror' $(BUILD)/$$level/check_targets.log; \
+		grep '^PASS\|^FAIL\|^OPEN\|^NOTE\|^check_targets\|rror' $(BUILD)/$$level/check_targets.log; \
 	done; exit $$status

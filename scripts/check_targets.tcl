@@ -313,30 +313,56 @@ foreach inst [$block getInsts] {
 }
 report clock_gates [expr {$astray == 0}] "$gates clock gates take scan_en on their test enable ($astray do not)"
 
-# memories keep their halo free of cells
+# No row reaches into a macro's halo, and once the cells are legalized none
+# stands there. Global placement still lets cells overlap, so their
+# positions are judged only on rows.
 proc check_keepouts {halo} {
-    global block
+    global block units
     set blocks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             lappend blocks [box $inst]
         }
     }
+    set near [expr {$halo - 0.1}]
+    set rows 0
+    set starts {}
+    foreach row [$block getRows] {
+        lassign [rect [$row getBBox]] x0 y0 x1 y1
+        dict set starts [[$row getBBox] yMin] 1
+        foreach b $blocks {
+            lassign $b bx0 by0 bx1 by1
+            if {$x1 > $bx0 - $near && $x0 < $bx1 + $near && $y1 > $by0 - $near && $y0 < $by1 + $near} {
+                incr rows
+                break
+            }
+        }
+    }
+    report keepouts [expr {$rows == 0}] "no row within $halo um of a macro ($rows found)"
+
+    set off_rows 0
     set intruders 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
+        if {![dict exists $starts [[$inst getBBox] yMin]]} {
+            incr off_rows
+        }
         lassign [box $inst] x0 y0 x1 y1
         foreach b $blocks {
             lassign $b bx0 by0 bx1 by1
-            if {$x1 > $bx0 - $halo && $x0 < $bx1 + $halo && $y1 > $by0 - $halo && $y0 < $by1 + $halo} {
+            if {$x1 > $bx0 - $near && $x0 < $bx1 + $near && $y1 > $by0 - $near && $y0 < $by1 + $near} {
                 incr intruders
                 break
             }
         }
     }
-    report keepouts [expr {$intruders == 0}] "no cell within $halo um of a macro ($intruders found)"
+    if {$off_rows > 0} {
+        puts "NOTE cells are not legalized yet ($off_rows off their rows), so the cells in halos are not judged"
+    } else {
+        report keepouts [expr {$intruders == 0}] "no cell within $halo um of a macro ($intruders found)"
+    }
 }
-check_keepouts 2.0
+check_keepouts 2.16
 
 if {$level eq "ofe_strip"} {
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
