@@ -4,7 +4,7 @@ RUMUR ?= rumur
 CC ?= cc
 THREADS ?= 4
 
-MODELS := exchange ring
+MODELS := exchange ring ring_pipeline
 
 .PHONY: model cases
 .SECONDARY:
@@ -30,8 +30,8 @@ $(BUILD)/%.c: $(HERE)%.m
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread
 
-# each case replays an earlier rule in its model and must end in the verdict
-# its file records
+# each case replays an earlier or a broken rule in its model and must end in
+# the verdict its file records
 CASES := $(notdir $(basename $(wildcard $(HERE)cases/*.txt)))
 
 cases: $(CASES:%=$(BUILD)/cases/%.checked)
@@ -41,13 +41,15 @@ $(BUILD)/cases/%.checked: $(HERE)cases/%.txt $(wildcard $(HERE)*.m)
 	@model=$$(sed -n 's/^Model: //p' $<); \
 	edit=$$(sed -n 's/^Rule change: //p' $<); \
 	verdict=$$(sed -n 's/^Verdict: //p' $<); \
+	options=$$(sed -n 's/^Checker options: //p' $<); \
 	sed "$$edit" $(HERE)$$model.m > $(BUILD)/cases/$*.m; \
-	$(RUMUR) --threads $(THREADS) --quiet --output $(BUILD)/cases/$*.c $(BUILD)/cases/$*.m; \
+	$(RUMUR) --threads $(THREADS) --quiet $$options --output $(BUILD)/cases/$*.c $(BUILD)/cases/$*.m; \
 	$(CC) -O2 -mcx16 -o $(BUILD)/cases/$* $(BUILD)/cases/$*.c -lpthread; \
 	if $(BUILD)/cases/$* > $(BUILD)/cases/$*.log 2>&1; then \
 	  echo "$*: passed, expected: $$verdict"; exit 1; \
 	fi; \
 	found=$$(grep -A2 'error trace for' $(BUILD)/cases/$*.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	found=$${found:-$$(grep -o 'liveness property ".*" violated' $(BUILD)/cases/$*.log)}; \
 	if [ "$$found" != "$$verdict" ]; then \
 	  echo "$*: $${found:-no verdict}, expected: $$verdict"; exit 1; \
 	fi; \
