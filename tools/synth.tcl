@@ -29,7 +29,7 @@ link_design
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort high
+synthesize -effort high -stages $reports/stages
 write_netlist $out
 
 report_results > $reports/results.txt
