@@ -225,7 +225,7 @@ proc next_hop {net end} {
 }
 
 proc trace_chain {index} {
-    global block
+    global block last_flops
     set port [$block findBTerm "scan_in\[$index\]"]
     set end "scan_out\[$index\]"
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -236,12 +236,14 @@ proc trace_chain {index} {
     while {$length < 100000} {
         set hop [next_hop $net $end]
         if {$hop eq "end"} {
+            lappend last_flops [$flop getName]
             return $length
         }
         if {$hop eq ""} {
             return -1
         }
         incr length
+        set flop $hop
         set net [[$hop findITerm QN] getNet]
         if {$net eq "NULL"} {
             return -1
@@ -263,11 +265,14 @@ if {[llength $hop_flops] > 0} {
     report hop_flops [expr {$astray == 0}] "[llength $hop_flops] head and tail flops take their data input in shift ($astray do not)"
 }
 set lengths {}
+set last_flops {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set length [trace_chain $chain]
     report chains [expr {$length > 0}] "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] ($length flops)"
     lappend lengths $length
 }
+set synchronizers [lsearch -all -inline $last_flops *stage1*]
+report chains [expr {[llength $synchronizers] == 0}] "no chain ends on a synchronizer's first stage ([llength $synchronizers] do)"
 set stitched [tcl::mathop::+ {*}$lengths]
 report chains [expr {$stitched == [llength $scan_flops]}] "chains hold all [llength $scan_flops] scan flops ($stitched stitched)"
 set longest [tcl::mathfunc::max {*}$lengths]
