@@ -15,9 +15,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # Every port is registered next to its pin on both sides of the boundary,
 # so a boundary path is one register in the copy, the pin and the top's
 # wire to its own register. The top's part runs across the bottom strip or a
-# channel, up to 450 um from the register bank to copy 3, so it gets 566 ps
-# (60% of the core period). The copy keeps 349 ps for an input buffer and a
-# register, or a register and an output buffer, after uncertainty.
+# channel, and for the register fields of copy 3 from the register bank at
+# the left end over most of the die's width, so it gets 566 ps (60% of the
+# core period). The copy keeps 349 ps for an input buffer and a register, or
+# a register and an output buffer, after uncertainty.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $port_clock]
 set_input_delay {*}$outside -max 566 [all_inputs -no_clocks]
