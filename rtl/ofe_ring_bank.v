@@ -257,6 +257,7 @@ module ofe_ring_bank (
   reg         replace;
   reg [127:0] merged_word;
   reg [67:0]  merged_keys;
+  integer     lane;
 
   always @* begin
     if (s4_clear) begin
@@ -275,9 +276,14 @@ module ofe_ring_bank (
                   > {old_key[16:7], ~old_block[31:24], old_key[6:0]}));
     merged_word = base_word;
     merged_keys = base_keys;
-    if (replace) begin
-      merged_word[32 * s4_lane +: 32] = s4_block;
-      merged_keys[17 * s4_lane +: 17] = s4_key;
+
+    // the lane is written at constant indices, because Yosys turns a variable
+    // part-select write into a select with a negative base, which Verilator misreads
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      if (replace && s4_lane == lane) begin
+        merged_word[32 * lane +: 32] = s4_block;
+        merged_keys[17 * lane +: 17] = s4_key;
+      end
     end
   end
 
