@@ -20,13 +20,14 @@ Periods
 -------
 
 The ring counts periods ``p`` from -4 at the start of a frame to H/2. The warp
-reader sends block row ``r`` twice once ``p`` has reached ``r``. The Kalman
-reader sends row ``r`` twice once ``p`` has reached ``r + 1`` and the warp
-reader has finished row ``r``, and it issues the clear of each word together
-with that word's second reading. The second condition never holds the Kalman
-reader back while the pipeline consumes both streams in step, but it keeps a
-clear behind the last warp reading of its word whatever the depth of the
-Kalman stage's own buffer.
+reader sends block row ``r`` twice once ``p`` has reached ``r`` and the Kalman
+reader has issued every clear of row ``r - 8``. The Kalman reader sends row
+``r`` twice once ``p`` has reached ``r + 1`` and the warp reader has finished
+row ``r``, and it issues the clear of each word together with that word's
+second reading. The conditions between the two readers never hold either
+back while the pipeline consumes both streams in step, but they keep every
+clear between the last warp reading of the old row and the first of the new
+one, whatever the depth of the consumers' buffers.
 
 The ring moves from period ``p`` to ``p + 1`` when all of the following hold,
 with ``s = min(p + 4, H/2 - 1)``:
@@ -115,7 +116,7 @@ warp and Kalman streams     2 words   each, counted with the reads in flight
 ==========================  ========  ============================================
 
 A neighbour sends at most 12 entries and two markers per source row. In the
-random cases below a sender waited for a credit in at most three cycles of a
+random cases below a sender waited for a credit in at most 24 cycles of a
 run. Entries of the second walk under the largest downward motion wait in the
 buffer for the clear of their word, and the sender then waits for credits,
 which slows its walk.
@@ -284,10 +285,13 @@ copy's prior driver offers row ``r`` only when every copy has taken both walks
 of row ``r - 2``, as the top's two row buffers allow. Each consumer takes one
 warp word and one Kalman word per eight cycles, pass ``yin`` taking warp row
 ``(yin - 2) / 2`` and Kalman row ``(yin - 4) / 2``, with random stalls and
-start skew. Every delivered word, both readings of both streams, is compared
-with the model's prediction field. At the start of every period the bench
-also checks that exactly as many writes have landed in the row as the model
-sends to the copy. The script exits non-zero on any mismatch or timeout.
+start skew. In some runs the two streams are taken apart instead, each at
+its own pace with long holds, as a consumer with a deep buffer on one stream
+could take them. Every delivered word, both readings of both streams, is
+compared with the model's prediction field. At the start of every period the
+bench also checks that exactly as many writes have landed in the row as the
+model sends to the copy. The script exits non-zero on any mismatch or
+timeout.
 
 ==================  ====  ================================================
 case                H     content
@@ -295,15 +299,36 @@ case                H     content
 ``random8``         8     random motion beyond saturation and 10% holes,
                           two frames
 ``random16``        16    the same, one frame
-``random24``        24    the same, two frames, also without stalls
+``random24``        24    the same, two frames, also without stalls and
+                          with the streams taken apart
+``sparse``          24    97% holes, streams taken apart, each in turn held
+``drain``           24    sources in the first four rows only, Kalman
+                          stream held, so later periods start at once
 ``collide``         24    whole-block steps to one block in each 8 by 7
                           tile, two codes, back-to-back entries to a word
 ``ties``            16    every step three blocks long, two codes, so the
                           source column and row decide most slots
-``boundary6``       24    six rows down, eight columns across each boundary
+``boundary6``       24    six rows down, eight columns across each
+                          boundary, also with one copy's prior slowed down
 ``boundary_up6``    24    six rows up, with one copy's prior slowed down
 ``uniform55``       24    5.5 rows down, no horizontal motion
 ==================  ====  ================================================
+
+The counterexamples of :doc:`protocol` are exercised by these runs. The bench
+counts follows and reads held back by a write in flight, so a run shows that
+it reached the path.
+
+===================  ==============================================================
+counterexample       run
+===================  ==============================================================
+``frame_start``      ``uniform55`` and ``boundary6``, the first frame after a core
+                     reset, with 5.5 and 6 rows of downward motion from source row 0
+``neighbour_ahead``  ``boundary6`` with the prior of copy 1 slowed down
+``frame_end``        ``random8``, two frames of height 8 with motion in every row
+``stale_read``       ``collide``, where entries to one word meet in flight between
+                     warp and Kalman reads
+``known_empty``      ``uniform55``, four entries into each just-cleared word
+===================  ==============================================================
 
 Every case runs at a queue depth of 16, and ``random24``, ``collide``,
 ``boundary6`` and ``uniform55`` also at 8 and 32, and all of them pass. The
@@ -325,4 +350,5 @@ depth, and the consumer never waits for the ring after the first two
 periods. The second column is what the ring sustains on its own. A planted
 error in the follow path, in each of the four keys of the order, in
 admission, in the left boundary test, in the marker condition or in the
-receive-buffer condition of the gate each made the script fail.
+receive-buffer condition of the gate each made the script fail, and so did
+removing either condition between the two readers.

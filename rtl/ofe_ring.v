@@ -65,6 +65,7 @@ module ofe_ring (
   end
 
   // warp reader
+  reg [9:0] limit_row;
   reg [9:0] warp_row;
   reg       warp_pass;
   reg [5:0] warp_word;
@@ -72,9 +73,12 @@ module ofe_ring (
   reg [1:0] warp_flight;
   reg [1:0] warp_count;
 
+  // a warp read of row r also waits until row r - 8 is cleared, whatever the
+  // consumers' distance
   wire warp_room = ({1'b0, warp_count} + {1'b0, warp_flight}) < 3'd2;
   wire warp_request = ~ring_busy & ~warp_done & warp_room
-                    & ($signed({1'b0, warp_row}) <= period);
+                    & ($signed({1'b0, warp_row}) <= period)
+                    & (warp_row < limit_row);
   wire [7:0] warp_address = {warp_row[2:1], warp_word};
 
   // Kalman reader, clearing each word at its second reading
@@ -82,7 +86,6 @@ module ofe_ring (
   reg       kal_pass;
   reg [5:0] kal_word;
   reg       kal_done;
-  reg [9:0] limit_row;
   reg [1:0] kal_flight;
   reg [1:0] kal_count;
 

@@ -4,6 +4,7 @@
 import argparse
 import pathlib
 import sys
+import zlib
 
 import numpy as np
 
@@ -22,6 +23,20 @@ def random_field(rng, rows):
     code = rng.integers(0, 255, size=(rows, BLOCK_COLUMNS))
     code[rng.random((rows, BLOCK_COLUMNS)) < 0.1] = 0xFF
     return pack(u, v, code)
+
+
+def sparse_field(rng, rows):
+    field = random_field(rng, rows)
+    field[rng.random((rows, BLOCK_COLUMNS)) < 0.97] = 0xFF << 24
+    return field
+
+
+def draining_field(rng, rows):
+    # only the first four source rows have sources, so the rows from eight on
+    # get no entry and their periods start as soon as the warp gets there
+    field = random_field(rng, rows)
+    field[4:, :] = 0xFF << 24
+    return field
 
 
 def colliding_field(rng, rows):
@@ -73,6 +88,8 @@ CASES = {
     "random8": (8, 2, lambda rng, rows: random_field(rng, rows)),
     "random16": (16, 1, lambda rng, rows: random_field(rng, rows)),
     "random24": (24, 2, lambda rng, rows: random_field(rng, rows)),
+    "sparse": (24, 2, sparse_field),
+    "drain": (24, 1, draining_field),
     "collide": (24, 1, colliding_field),
     "ties": (16, 1, tied_field),
     "boundary6": (24, 2, boundary_field),
@@ -129,8 +146,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("cases", nargs="*", default=sorted(CASES))
     args = parser.parse_args()
-    for index, name in enumerate(args.cases):
-        write_case(pathlib.Path(args.out), name, args.seed * 100 + index)
+    for name in args.cases:
+        write_case(pathlib.Path(args.out), name, args.seed * 1000 + zlib.crc32(name.encode()) % 1000)
 
 
 if __name__ == "__main__":

@@ -45,9 +45,14 @@ run 16 random8
 run 16 random16
 run 16 random24
 run 16 random24 +stall=0 +gap=0 +skew=0
+run 16 sparse +decouple=1 +pace=2 +kal_hold=20
+run 16 sparse +decouple=1 +pace=2 +warp_hold=20
+run 16 random24 +decouple=1 +pace=2 +kal_hold=20 +seed=3
+run 16 drain +decouple=1 +pace=2 +kal_hold=60
 run 16 collide +stall=5
 run 16 ties
 run 16 boundary6 +skew=1500
+run 16 boundary6 +slow=1 +stall=0
 run 16 boundary_up6 +slow=1 +stall=0 +skew=0
 run 16 boundary_up6 +slow=2 +seed=2
 run 16 uniform55 +stall=0 +gap=0 +skew=0

@@ -23,6 +23,9 @@ module tb_ring #(
   integer     skew;
   integer     pace;
   integer     slow;
+  integer     decouple;
+  integer     warp_hold;
+  integer     kal_hold;
   reg [31:0]  cfg [0:1];
   integer     height;
   integer     rows;
@@ -71,6 +74,15 @@ module tb_ring #(
     end
     if (!$value$plusargs("slow=%d", slow)) begin
       slow = -1;
+    end
+    if (!$value$plusargs("decouple=%d", decouple)) begin
+      decouple = 0;
+    end
+    if (!$value$plusargs("warp_hold=%d", warp_hold)) begin
+      warp_hold = 0;
+    end
+    if (!$value$plusargs("kal_hold=%d", kal_hold)) begin
+      kal_hold = 0;
     end
     $readmemh({case_dir, "/cfg.hex"}, cfg);
     height = cfg[0];
@@ -236,14 +248,38 @@ module tb_ring #(
       always @* begin
         need_warp = (pass >= 2) && (pass - 2 < height);
         need_kal = (pass >= 4) && (pass - 4 < height);
-        take = !consumer_done[k] && (consumer_frame == frame) && (wait_cycles == 0)
+        take = (decouple == 0) && !consumer_done[k] && (consumer_frame == frame) && (wait_cycles == 0)
              && (!need_warp || warp_valid) && (!need_kal || kal_valid);
         warp_index = consumer_frame * rows * 64 + ((pass - 2) / 2) * 64 + word;
         kal_index = consumer_frame * rows * 64 + ((pass - 4) / 2) * 64 + word;
       end
 
-      assign warp_ready = take && need_warp;
-      assign kal_ready = take && need_kal;
+      // decoupled consumers: each stream on its own, with long holds, as a
+      // pipeline with deep buffers on one stream could take them
+      integer      warp_row_taken;
+      integer      warp_word_taken;
+      integer      warp_wait;
+      reg          warp_finished;
+      integer      kal_row_taken;
+      integer      kal_word_taken;
+      integer      kal_wait;
+      reg          kal_finished;
+      reg          warp_take;
+      reg          kal_take;
+      integer      warp_index_free;
+      integer      kal_index_free;
+
+      always @* begin
+        warp_take = (decouple != 0) && !consumer_done[k] && (consumer_frame == frame)
+                  && (cycle >= start_delay) && !warp_finished && (warp_wait == 0) && warp_valid;
+        kal_take = (decouple != 0) && !consumer_done[k] && (consumer_frame == frame)
+                 && (cycle >= start_delay) && !kal_finished && (kal_wait == 0) && kal_valid;
+        warp_index_free = consumer_frame * rows * 64 + (warp_row_taken / 2) * 64 + warp_word_taken;
+        kal_index_free = consumer_frame * rows * 64 + (kal_row_taken / 2) * 64 + kal_word_taken;
+      end
+
+      assign warp_ready = (decouple != 0) ? warp_take : (take && need_warp);
+      assign kal_ready = (decouple != 0) ? kal_take : (take && need_kal);
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -253,10 +289,70 @@ module tb_ring #(
           ring_waits <= 0;
           consumer_frame <= 0;
           consumer_done[k] <= 1'b0;
+          warp_row_taken <= 0;
+          warp_word_taken <= 0;
+          warp_wait <= 0;
+          warp_finished <= 1'b0;
+          kal_row_taken <= 0;
+          kal_word_taken <= 0;
+          kal_wait <= 0;
+          kal_finished <= 1'b0;
         end else if (consumer_done[k]) begin
           if (frame != consumer_frame && frame < frames) begin
             consumer_done[k] <= 1'b0;
             consumer_frame <= frame;
+            warp_row_taken <= 0;
+            warp_word_taken <= 0;
+            warp_finished <= 1'b0;
+            kal_row_taken <= 0;
+            kal_word_taken <= 0;
+            kal_finished <= 1'b0;
+          end
+        end else if (decouple != 0) begin
+          if (warp_wait != 0) begin
+            warp_wait <= warp_wait - 1;
+          end
+          if (kal_wait != 0) begin
+            kal_wait <= kal_wait - 1;
+          end
+          if (warp_take) begin
+            if (warp_data !== expect_mem[warp_index_free]) begin
+              copy_errors = copy_errors + 1;
+              if (copy_errors <= 5) begin
+                $display("copy %0d frame %0d warp row %0d word %0d: got %032h expected %032h",
+                         k, consumer_frame, warp_row_taken / 2, warp_word_taken, warp_data,
+                         expect_mem[warp_index_free]);
+              end
+            end
+            warp_wait <= pace - 1 + ((((random >> 4) % 1000) < warp_hold) ? 100 + (random >> 20) % 400 : 0);
+            warp_word_taken <= (warp_word_taken + 1) % 64;
+            if (warp_word_taken == 63) begin
+              warp_row_taken <= warp_row_taken + 1;
+              if (warp_row_taken == height - 1) begin
+                warp_finished <= 1'b1;
+              end
+            end
+          end
+          if (kal_take) begin
+            if (kal_data !== expect_mem[kal_index_free]) begin
+              copy_errors = copy_errors + 1;
+              if (copy_errors <= 5) begin
+                $display("copy %0d frame %0d kal row %0d word %0d: got %032h expected %032h",
+                         k, consumer_frame, kal_row_taken / 2, kal_word_taken, kal_data,
+                         expect_mem[kal_index_free]);
+              end
+            end
+            kal_wait <= pace - 1 + ((((random >> 12) % 1000) < kal_hold) ? 100 + (random >> 22) % 400 : 0);
+            kal_word_taken <= (kal_word_taken + 1) % 64;
+            if (kal_word_taken == 63) begin
+              kal_row_taken <= kal_row_taken + 1;
+              if (kal_row_taken == height - 1) begin
+                kal_finished <= 1'b1;
+              end
+            end
+          end
+          if (warp_finished && kal_finished) begin
+            consumer_done[k] <= 1'b1;
           end
         end else if (wait_cycles != 0) begin
           wait_cycles <= wait_cycles - 1;
@@ -372,7 +468,7 @@ module tb_ring #(
       end
 
       final begin
-        $display("FIGURE %s copy %0d cycles_per_period %0d ring_waits %0d",
+        if (decouple == 0) $display("FIGURE %s copy %0d cycles_per_period %0d ring_waits %0d",
                  case_dir, k, (period_start[rows - 1] - period_start[1]) / (rows - 2), interior_waits);
         $display("COVER %s copy %0d follows %0d merge_reads %0d hazard_waits %0d queue_full %0d credit_stops %0d received %0d",
                  case_dir, k, follows, merge_reads, hazard_waits, queue_full, credit_stops, received);
