@@ -78,6 +78,7 @@ module ofe_tb;
   wire [127:0] m_post_tdata;
   wire m_post_tvalid;
   logic m_post_tready = 1'b0;
+  bit outputs_known = 0;
   wire m_post_tlast;
   wire m_post_tuser;
 
@@ -531,7 +532,8 @@ module ofe_tb;
     logic [131:0] want;
     logic [131:0] got;
     int slot;
-    if (m_post_tvalid === 1'b1 && m_post_tready) begin
+    // judge no beat before the first reset has reached the logic
+    if (outputs_known && m_post_tvalid === 1'b1 && m_post_tready) begin
       last_progress = cycle;
       post_beats_total++;
       got = {2'b00, m_post_tuser, m_post_tlast, m_post_tdata};
@@ -575,7 +577,6 @@ module ofe_tb;
   int core_high_count = 0;
   int axil_low_count = 0;
   int axil_high_count = 0;
-  bit outputs_known = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
