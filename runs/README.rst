@@ -15,4 +15,6 @@ run                                      commit     level      stage reached    
 :doc:`r02 <r02_top_first_placement>`     fcb0dce    top        detailed placement  -11.8     -22       -6.5                        3,610
 :doc:`r03 <r03_placement_setup_repair>`  f10b851    partition  detailed placement  -47.6     -903      -8.9                        11,214
 :doc:`r03 <r03_placement_setup_repair>`  f10b851    top        detailed placement  75.6      0         -477.6                      3,649
+:doc:`r04 <r04_committed_rtl>`           6af6a64    partition  detailed placement  -71.5     -3,344    -8.6                        11,213
+:doc:`r04 <r04_committed_rtl>`           6af6a64    top        detailed placement  119.9     0         -477.5                      3,170
 =======================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
