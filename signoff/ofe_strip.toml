@@ -14,6 +14,14 @@ gds = "build/ofe_strip/final/ofe_strip.gds"
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# Every partition port is registered next to its pin on both sides of the
+# boundary; the top's wire to its own register takes 60% of the period
+# (constraints/ofe_strip.ports.sdc gives the reason in full).
+[[timing.port]]
+name = ["pix_*", "prior_*", "post_*", "xl_*", "xr_*", "cfg_*", "stat_*", "strip_index*", "rst_n", "scan_*"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ofe_strip.func.sdc"]

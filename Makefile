@@ -1,0 +1,34 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: test install model cases units bench signoff
+
+# the command that CI runs
+test: install
+	bash scripts/ci.sh
+
+install:
+	bash scripts/install.sh $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
+
+# protocol models, outside CI
+model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+	$(MAKE) -C model model
+
+cases:
+	python3 model/gen_cases.py
+
+units:
+	@status=0; for suite in tests/units/*/run.sh; do echo "== $$suite"; bash $$suite || status=1; done; exit $$status
+
+bench:
+	signoff run signoff/ofe_top.toml --only lock,design,bench --out build/signoff/bench-top
+
+signoff: place-strip place-top
+	signoff run signoff/ofe_strip.toml
+	signoff run signoff/ofe_strip.toml -D ir=shift --out build/signoff/ofe_strip-shift
+	signoff run signoff/ofe_top.toml
+	signoff run signoff/ofe_top.toml -D ir=shift --out build/signoff/ofe_top-shift
