@@ -196,7 +196,7 @@ Ports
 =========================  =====  =====  ============================================
 port                       dir    width  description
 =========================  =====  =====  ============================================
-``strip_index``            in     2
+``strip_index``            in     2      this copy, from a flop at the partition pin
 ``cfg_frame_height``       in     11
 ``ring_busy``              in     1      ring initialization, holds ``prior_ready`` low
 ``period``                 in     11     signed period of the ring
@@ -225,7 +225,7 @@ port                       dir    width  description
 =========================  =====  =====  ============================================
 port                       dir    width  description
 =========================  =====  =====  ============================================
-``strip_index``            in     2      this copy, for the window block
+``strip_index``            in     2      this copy, from a flop at the partition pin
 ``frame_restart``          in     1      clears the marker count
 ``send_valid``             in     1
 ``send_data``              in     54
@@ -249,7 +249,7 @@ port                       dir    width  description
 ==============================  =====  =====  ============================================
 port                            dir    width  description
 ==============================  =====  =====  ============================================
-``strip_index``                 in     2      selects the neighbours that exist
+``strip_index``                 in     2      this copy, from a flop at the partition pin
 ``cfg_frame_height``            in     11
 ``ring_busy``                   out    1      initialization after a core reset
 ``period``                      out    11     signed

@@ -101,6 +101,19 @@ module ofe_strip (
     hole_var <= cfg_hole_var;
   end
 
+  // strip position, one flop for each unit that decodes it
+  reg [1:0] strip_scatter;
+  reg [1:0] strip_left;
+  reg [1:0] strip_right;
+  reg [1:0] strip_ring;
+
+  always @(posedge clk) begin
+    strip_scatter <= strip_index;
+    strip_left <= strip_index;
+    strip_right <= strip_index;
+    strip_ring <= strip_index;
+  end
+
   // window stream
   wire         ring_busy;
   wire [127:0] beat_data;
@@ -453,7 +466,7 @@ module ofe_strip (
   ofe_scatter u_scatter (
     .clk(clk),
     .rst_n(rst_scatter),
-    .strip_index(strip_index),
+    .strip_index(strip_scatter),
     .cfg_frame_height(frame_height),
     .ring_busy(ring_busy),
     .period(period),
@@ -484,7 +497,7 @@ module ofe_strip (
   ofe_xlink u_xl (
     .clk(clk),
     .rst_n(rst_left),
-    .strip_index(strip_index),
+    .strip_index(strip_left),
     .frame_restart(frame_restart),
     .send_valid(left_send_valid),
     .send_data(left_send_data),
@@ -510,7 +523,7 @@ module ofe_strip (
   ofe_xlink u_xr (
     .clk(clk),
     .rst_n(rst_right),
-    .strip_index(strip_index),
+    .strip_index(strip_right),
     .frame_restart(frame_restart),
     .send_valid(right_send_valid),
     .send_data(right_send_data),
@@ -536,7 +549,7 @@ module ofe_strip (
   ofe_ring u_ring (
     .clk(clk),
     .rst_n(rst_ring),
-    .strip_index(strip_index),
+    .strip_index(strip_ring),
     .cfg_frame_height(frame_height),
     .ring_busy(ring_busy),
     .period(period),
