@@ -6,7 +6,7 @@ stream. ``ofe_strip_ctrl`` issues at most one window column a cycle, and from
 issue on every column moves through a fixed pipeline without stalls. The
 cycle numbers below count from the issue decision (cycle 0). A column ``c``
 issued at cycle 0 reads its line-buffer word, gives the gradients of column
-``c - 2`` at cycle 5 and the tensor sums of column ``c - 4`` at cycle 9.
+``c - 2`` at cycle 5 and the tensor sums of column ``c - 4`` at cycle 10.
 
 =====  ====================  =================================================
 cycle  unit                  work
@@ -21,9 +21,10 @@ cycle  unit                  work
 4      ``ofe_bilinear``      It of ``c``, rounded and saturated
 5      ``ofe_frontend``      edge gradient rows, line-buffer write data
 6      ``ofe_tensor``        25 products
-7      ``ofe_tensor``        column sums over five rows
-8      ``ofe_tensor``        sums over five columns
-9      ``ofe_tensor``        tensor stream to the solve
+7      ``ofe_tensor``        sums of rows 0 and 1 and of rows 2 and 3
+8      ``ofe_tensor``        column sums over five rows
+9      ``ofe_tensor``        sums over five columns
+10     ``ofe_tensor``        tensor stream to the solve
 =====  ====================  =================================================
 
 The horizontal windows advance only with a column, so the last columns of a
@@ -244,7 +245,7 @@ port                           dir    width  description
 =============================  =====  =====  ================================
 ``rows_valid``, ``rows``       in            from the front end, cycle 6
 ``token_out_*``                in            labels at cycle 1
-``tensor_valid``               out    1      cycle 9
+``tensor_valid``               out    1      cycle 10
 ``tensor_sxx`` to ``_syt``     out    20     two's complement
 ``tensor_x``                   out    9      window column
 ``tensor_first``               out    1      column 0 of output row 0

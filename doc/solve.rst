@@ -135,11 +135,11 @@ posterior       free entries not yet claimed: up on a pop, down on a      counte
 
 The depths are the parameters ``DEPTH`` of ``ofe_kalman`` (8) and
 ``ofe_reduce`` (10). In :doc:`frontend` the tensor of column ``x`` leaves
-``ofe_tensor`` nine cycles after column ``x + 4`` issues. A prediction word
+``ofe_tensor`` ten cycles after column ``x + 4`` issues. A prediction word
 is claimed with column ``8g`` and popped when column ``8g + 7`` reaches
-``ofe_kalman``, 36 cycles later without stalls, so at most five claimed words
+``ofe_kalman``, 37 cycles later without stalls, so at most five claimed words
 are in the FIFO, and three entries are left for words that the ring sends
-ahead. A posterior word is claimed with column ``8g + 7`` and committed 52
+ahead. A posterior word is claimed with column ``8g + 7`` and committed 53
 cycles later, so at most seven words are in flight, and the depth of 10 is
 those seven, the two that the rule asks for and one for the claim flop. A
 front half with a longer latency needs ``DEPTH`` raised by one for every eight

@@ -40,22 +40,60 @@ module ofe_tensor (
     end
   end
 
-  // column sums over five rows
-  function [15:0] gradient_sum;
-    input [64:0] products;
+  // column sums over five rows, in two stages: pairs, then the pairs and row 4
+  function [27:0] gradient_pairs;
+    input [51:0] products;
     begin
-      gradient_sum = {{3{products[12]}}, products[12:0]} + {{3{products[25]}}, products[25:13]}
-                   + {{3{products[38]}}, products[38:26]} + {{3{products[51]}}, products[51:39]}
-                   + {{3{products[64]}}, products[64:52]};
+      gradient_pairs[13:0] = {products[12], products[12:0]} + {products[25], products[25:13]};
+      gradient_pairs[27:14] = {products[38], products[38:26]} + {products[51], products[51:39]};
+    end
+  endfunction
+
+  function [29:0] temporal_pairs;
+    input [55:0] products;
+    begin
+      temporal_pairs[14:0] = {products[13], products[13:0]} + {products[27], products[27:14]};
+      temporal_pairs[29:15] = {products[41], products[41:28]} + {products[55], products[55:42]};
+    end
+  endfunction
+
+  reg [27:0] pairs_xx;
+  reg [27:0] pairs_xy;
+  reg [27:0] pairs_yy;
+  reg [29:0] pairs_xt;
+  reg [29:0] pairs_yt;
+  reg [12:0] row4_xx;
+  reg [12:0] row4_xy;
+  reg [12:0] row4_yy;
+  reg [13:0] row4_xt;
+  reg [13:0] row4_yt;
+
+  always @(posedge clk) begin
+    pairs_xx <= gradient_pairs(product_xx[51:0]);
+    pairs_xy <= gradient_pairs(product_xy[51:0]);
+    pairs_yy <= gradient_pairs(product_yy[51:0]);
+    pairs_xt <= temporal_pairs(product_xt[55:0]);
+    pairs_yt <= temporal_pairs(product_yt[55:0]);
+    row4_xx <= product_xx[64:52];
+    row4_xy <= product_xy[64:52];
+    row4_yy <= product_yy[64:52];
+    row4_xt <= product_xt[69:56];
+    row4_yt <= product_yt[69:56];
+  end
+
+  function [15:0] gradient_sum;
+    input [27:0] pairs;
+    input [12:0] row4;
+    begin
+      gradient_sum = {{2{pairs[13]}}, pairs[13:0]} + {{2{pairs[27]}}, pairs[27:14]} + {{3{row4[12]}}, row4};
     end
   endfunction
 
   function [15:0] temporal_sum;
-    input [69:0] products;
+    input [29:0] pairs;
+    input [13:0] row4;
     begin
-      temporal_sum = {{2{products[13]}}, products[13:0]} + {{2{products[27]}}, products[27:14]}
-                   + {{2{products[41]}}, products[41:28]} + {{2{products[55]}}, products[55:42]}
-                   + {{2{products[69]}}, products[69:56]};
+      temporal_sum = {pairs[14], pairs[14:0]} + {pairs[29], pairs[29:15]} + {{2{row4[13]}}, row4};
     end
   endfunction
 
@@ -66,11 +104,11 @@ module ofe_tensor (
   reg [15:0] column_yt;
 
   always @(posedge clk) begin
-    column_xx <= gradient_sum(product_xx);
-    column_xy <= gradient_sum(product_xy);
-    column_yy <= gradient_sum(product_yy);
-    column_xt <= temporal_sum(product_xt);
-    column_yt <= temporal_sum(product_yt);
+    column_xx <= gradient_sum(pairs_xx, row4_xx);
+    column_xy <= gradient_sum(pairs_xy, row4_xy);
+    column_yy <= gradient_sum(pairs_yy, row4_yy);
+    column_xt <= temporal_sum(pairs_xt, row4_xt);
+    column_yt <= temporal_sum(pairs_yt, row4_yt);
   end
 
   // horizontal sums over the last five columns
@@ -78,7 +116,7 @@ module ofe_tensor (
   reg [79:0] past1;
   reg [79:0] past2;
   reg [79:0] past3;
-  reg [1:0]  valid;
+  reg [2:0]  valid;
 
   wire [79:0] columns = {column_yt, column_xt, column_yy, column_xy, column_xx};
 
@@ -86,7 +124,7 @@ module ofe_tensor (
 
   ofe_clock_gate u_gate_past (
     .clk(clk),
-    .enable(valid[1]),
+    .enable(valid[2]),
     .test_enable(scan_en),
     .gated_clk(past_clock)
   );
@@ -121,29 +159,29 @@ module ofe_tensor (
 
   always @(posedge clk) begin
     if (!rst_n)
-      valid <= 2'b00;
+      valid <= 3'b000;
     else
-      valid <= {valid[0], rows_valid};
+      valid <= {valid[1:0], rows_valid};
   end
 
-  // output labels, eight cycles behind the token
-  reg [7:0]  label_valid;
-  reg [87:0] label;
+  // output labels, nine cycles behind the token
+  reg [8:0]  label_valid;
+  reg [98:0] label;
 
   always @(posedge clk) begin
     if (!rst_n)
-      label_valid <= 8'd0;
+      label_valid <= 9'd0;
     else
-      label_valid <= {label_valid[6:0], token_out_valid};
+      label_valid <= {label_valid[7:0], token_out_valid};
   end
 
   always @(posedge clk) begin
-    label <= {label[76:0], token_out_column, token_out_first, token_out_last};
+    label <= {label[87:0], token_out_column, token_out_first, token_out_last};
   end
 
-  assign tensor_valid = label_valid[7];
-  assign tensor_x = label[87:79];
-  assign tensor_first = label[78] & label_valid[7];
-  assign tensor_last = label[77] & label_valid[7];
+  assign tensor_valid = label_valid[8];
+  assign tensor_x = label[98:90];
+  assign tensor_first = label[89] & label_valid[8];
+  assign tensor_last = label[88] & label_valid[8];
 
 endmodule

@@ -3,7 +3,7 @@
 module tb_chain;
 
   localparam PIXELS = 1 << 16;
-  parameter FRONT_LATENCY = 18;
+  parameter FRONT_LATENCY = 19;
   parameter KAL_DEPTH = 8;
   parameter POST_DEPTH = 10;
 
