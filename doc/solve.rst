@@ -25,7 +25,8 @@ nearest even and then flushes or saturates on the rounded exponent.
 module                latency   stages
 ====================  ========  =========================================================
 ``ofe_sf_from_int``   2         magnitude and leading zeros; normalize, round
-``ofe_sf_mul``        2         12 by 12 product; normalize by one place, round
+``ofe_sf_mul``        3         two 12 by 6 products; their sum; normalize by one
+                                place, round
 ``ofe_sf_add``        4         order by magnitude; align with guard, round and sticky
                                 bits and add; leading zeros and normalize; round
 ``ofe_sf_div``        8         first quotient bit and exponent; six stages of two
@@ -60,11 +61,11 @@ Solve
 cycle  values
 =====  =================================================================
 2      the five sums as short floats
-4      the six products of the determinant and the numerators
+5      the six products of the determinant and the numerators
 6      ``add(sf(Sxx), sf(Syy))``
-8      ``det``, ``nu``, ``nv`` and ``mul(N, add(sf(Sxx), sf(Syy)))``;
+9      ``det``, ``nu``, ``nv`` and ``mul(N, add(sf(Sxx), sf(Syy)))``;
        determinant test
-16     ``du``, ``dv`` and ``r``; outputs
+17     ``du``, ``dv`` and ``r``; outputs
 =====  =================================================================
 
 A pixel is reliable when ``det`` is positive and, unless the threshold is
@@ -74,26 +75,26 @@ The three divisions run for every pixel.
 Kalman update
 -------------
 
-``ofe_kalman`` reads the prediction word at its input (cycle 16) and keeps
+``ofe_kalman`` reads the prediction word at its input (cycle 17) and keeps
 the rest of the update relative to that point.
 
 =====  =================================================================
 cycle  values
 =====  =================================================================
-16     block ``(x >> 1) & 3`` of the head word; hole rule
-17     resolved prediction ``up``, ``vp``, ``cp``
-21     ``p = add(var(cp), Q)`` and its code
-25     ``add(p, r)``
-33     gain ``k = div(p, add(p, r))``
-35     ``mul(k, du)``, ``mul(k, dv)``, ``pv = mul(k, r)``; code of the
+17     block ``(x >> 1) & 3`` of the head word; hole rule
+18     resolved prediction ``up``, ``vp``, ``cp``
+22     ``p = add(var(cp), Q)`` and its code
+26     ``add(p, r)``
+34     gain ``k = div(p, add(p, r))``
+37     ``mul(k, du)``, ``mul(k, dv)``, ``pv = mul(k, r)``; code of the
        variance, ``pv`` or ``p``
-37     increments ``to_int(scale(mul(k, d), 6))``
-38     ``u``, ``v`` and code; outputs
+39     increments ``to_int(scale(mul(k, d), 6))``
+40     ``u``, ``v`` and code; outputs
 =====  =================================================================
 
 An unreliable pixel gives ``up``, ``vp`` and the code of ``p``. The code of
-``p`` is taken at cycle 21 and delayed as eight bits. The latency of
-``ofe_kalman`` is 22 cycles.
+``p`` is taken at cycle 22 and delayed as eight bits. The latency of
+``ofe_kalman`` is 23 cycles.
 
 The prediction words arrive on the ``kal_`` stream and are taken whenever
 the FIFO has room. The head word serves the eight columns of its group and is
@@ -107,7 +108,7 @@ Reduction
 forms the half-block of window block ``x >> 1``. Only window blocks 8 to 247
 (columns 16 to 495) give half-blocks. Slots 0 to 2 of a word wait in a
 96-bit register and the word enters the FIFO with its slot 3, one cycle after
-column ``8g + 7`` arrives, at cycle 39. The word must not enter earlier,
+column ``8g + 7`` arrives, at cycle 41. The word must not enter earlier,
 because its claim is issued only with its last column, and a word started
 while the FIFO is full would overwrite the word at its head.
 
@@ -137,9 +138,9 @@ The depths are the parameters ``DEPTH`` of ``ofe_kalman`` (8) and
 ``ofe_reduce`` (10). In :doc:`frontend` the tensor of column ``x`` leaves
 ``ofe_tensor`` ten cycles after column ``x + 4`` issues. A prediction word
 is claimed with column ``8g`` and popped when column ``8g + 7`` reaches
-``ofe_kalman``, 37 cycles later without stalls, so at most five claimed words
+``ofe_kalman``, 38 cycles later without stalls, so at most five claimed words
 are in the FIFO, and three entries are left for words that the ring sends
-ahead. A posterior word is claimed with column ``8g + 7`` and committed 53
+ahead. A posterior word is claimed with column ``8g + 7`` and committed 55
 cycles later, so at most seven words are in flight, and the depth of 10 is
 those seven, the two that the rule asks for and one for the claim flop. A
 front half with a longer latency needs ``DEPTH`` raised by one for every eight
@@ -164,7 +165,7 @@ port           dir    width  description
 ``out_value``  out    19     result (12-bit integer for ``ofe_sf_to_int``)
 =============  =====  =====  ==================================================
 
-``ofe_solve`` (latency 16)
+``ofe_solve`` (latency 17)
 
 ==========================  =====  =====  =========================================
 port                        dir    width  description
@@ -187,7 +188,7 @@ port                        dir    width  description
 ``out_last``                out    1      ``in_last`` delayed
 ==========================  =====  =====  =========================================
 
-``ofe_kalman`` (latency 22)
+``ofe_kalman`` (latency 23)
 
 ======================  =====  =====  =========================================
 port                    dir    width  description

@@ -116,38 +116,38 @@ module ofe_kalman #(
   ofe_delay #(.WIDTH(19), .DEPTH(4)) u_delay_p_9 (.clk(clk), .in_data(p), .out_data(p_9));
   ofe_sf_div u_div_gain (.clk(clk), .rst_n(rst_n), .in_valid(valid_9), .in_a(p_9), .in_b(p_r), .out_valid(valid_17), .out_value(gain));
 
-  // gain products, ready at 19
+  // gain products, ready at 20
   wire [18:0] du_17;
   wire [18:0] dv_17;
   wire [18:0] r_17;
   wire [18:0] gain_du;
   wire [18:0] gain_dv;
   wire [18:0] posterior_variance;
-  wire        valid_19;
+  wire        valid_20;
 
   ofe_delay #(.WIDTH(38), .DEPTH(17)) u_delay_d_17 (.clk(clk), .in_data({in_du, in_dv}), .out_data({du_17, dv_17}));
   ofe_delay #(.WIDTH(19), .DEPTH(12)) u_delay_r_17 (.clk(clk), .in_data(r_5), .out_data(r_17));
-  ofe_sf_mul u_mul_du (.clk(clk), .rst_n(rst_n), .in_valid(valid_17), .in_a(gain), .in_b(du_17), .out_valid(valid_19), .out_value(gain_du));
+  ofe_sf_mul u_mul_du (.clk(clk), .rst_n(rst_n), .in_valid(valid_17), .in_a(gain), .in_b(du_17), .out_valid(valid_20), .out_value(gain_du));
   ofe_sf_mul u_mul_dv (.clk(clk), .rst_n(rst_n), .in_valid(valid_17), .in_a(gain), .in_b(dv_17), .out_valid(), .out_value(gain_dv));
   ofe_sf_mul u_mul_r (.clk(clk), .rst_n(rst_n), .in_valid(valid_17), .in_a(gain), .in_b(r_17), .out_valid(), .out_value(posterior_variance));
 
-  // increments in 1/64 pixel, ready at 21
+  // increments in 1/64 pixel, ready at 22
   wire [11:0] step_u;
   wire [11:0] step_v;
-  wire        valid_21;
+  wire        valid_22;
 
-  ofe_sf_to_int #(.SCALE(6)) u_int_u (.clk(clk), .rst_n(rst_n), .in_valid(valid_19), .in_value(gain_du), .out_valid(valid_21), .out_value(step_u));
-  ofe_sf_to_int #(.SCALE(6)) u_int_v (.clk(clk), .rst_n(rst_n), .in_valid(valid_19), .in_value(gain_dv), .out_valid(), .out_value(step_v));
+  ofe_sf_to_int #(.SCALE(6)) u_int_u (.clk(clk), .rst_n(rst_n), .in_valid(valid_20), .in_value(gain_du), .out_valid(valid_22), .out_value(step_u));
+  ofe_sf_to_int #(.SCALE(6)) u_int_v (.clk(clk), .rst_n(rst_n), .in_valid(valid_20), .in_value(gain_dv), .out_valid(), .out_value(step_v));
 
   // variance code; the code of p is taken early, so that eight bits wait instead of nineteen
   wire [7:0] prior_code;
   wire [7:0] posterior_code;
-  wire [7:0] prior_code_19;
-  wire       reliable_19;
-  wire       reliable_21;
+  wire [7:0] prior_code_20;
+  wire       reliable_20;
+  wire       reliable_22;
   reg  [7:0] prior_code_6;
-  reg  [7:0] code_20;
-  wire [7:0] code_22;
+  reg  [7:0] code_21;
+  wire [7:0] code_23;
 
   ofe_sf_to_code u_code_p (.value(p), .code(prior_code));
 
@@ -155,26 +155,26 @@ module ofe_kalman #(
     prior_code_6 <= prior_code;
   end
 
-  ofe_delay #(.WIDTH(8), .DEPTH(13)) u_delay_code_19 (.clk(clk), .in_data(prior_code_6), .out_data(prior_code_19));
-  ofe_delay #(.WIDTH(1), .DEPTH(19)) u_delay_reliable_19 (.clk(clk), .in_data(in_reliable), .out_data(reliable_19));
-  ofe_delay #(.WIDTH(1), .DEPTH(2)) u_delay_reliable_21 (.clk(clk), .in_data(reliable_19), .out_data(reliable_21));
+  ofe_delay #(.WIDTH(8), .DEPTH(14)) u_delay_code_20 (.clk(clk), .in_data(prior_code_6), .out_data(prior_code_20));
+  ofe_delay #(.WIDTH(1), .DEPTH(20)) u_delay_reliable_20 (.clk(clk), .in_data(in_reliable), .out_data(reliable_20));
+  ofe_delay #(.WIDTH(1), .DEPTH(2)) u_delay_reliable_22 (.clk(clk), .in_data(reliable_20), .out_data(reliable_22));
   ofe_sf_to_code u_code_pv (.value(posterior_variance), .code(posterior_code));
 
   always @(posedge clk) begin
-    code_20 <= reliable_19 ? posterior_code : prior_code_19;
+    code_21 <= reliable_20 ? posterior_code : prior_code_20;
   end
 
-  ofe_delay #(.WIDTH(8), .DEPTH(2)) u_delay_code_22 (.clk(clk), .in_data(code_20), .out_data(code_22));
+  ofe_delay #(.WIDTH(8), .DEPTH(2)) u_delay_code_23 (.clk(clk), .in_data(code_21), .out_data(code_23));
 
-  // posterior motion, ready at 22
-  wire [23:0] motion_21;
-  wire [12:0] sum_u = {motion_21[11], motion_21[11:0]} + {step_u[11], step_u};
-  wire [12:0] sum_v = {motion_21[23], motion_21[23:12]} + {step_v[11], step_v};
-  reg  [11:0] u_22;
-  reg  [11:0] v_22;
-  reg         valid_22;
+  // posterior motion, ready at 23
+  wire [23:0] motion_22;
+  wire [12:0] sum_u = {motion_22[11], motion_22[11:0]} + {step_u[11], step_u};
+  wire [12:0] sum_v = {motion_22[23], motion_22[23:12]} + {step_v[11], step_v};
+  reg  [11:0] u_23;
+  reg  [11:0] v_23;
+  reg         valid_23;
 
-  ofe_delay #(.WIDTH(24), .DEPTH(20)) u_delay_motion (.clk(clk), .in_data(motion_1), .out_data(motion_21));
+  ofe_delay #(.WIDTH(24), .DEPTH(21)) u_delay_motion (.clk(clk), .in_data(motion_1), .out_data(motion_22));
 
   function [11:0] saturate;
     input [12:0] value;
@@ -187,22 +187,22 @@ module ofe_kalman #(
   endfunction
 
   always @(posedge clk) begin
-    u_22 <= reliable_21 ? saturate(sum_u) : motion_21[11:0];
-    v_22 <= reliable_21 ? saturate(sum_v) : motion_21[23:12];
+    u_23 <= reliable_22 ? saturate(sum_u) : motion_22[11:0];
+    v_23 <= reliable_22 ? saturate(sum_v) : motion_22[23:12];
   end
 
   always @(posedge clk) begin
     if (!rst_n)
-      valid_22 <= 1'b0;
+      valid_23 <= 1'b0;
     else
-      valid_22 <= valid_21;
+      valid_23 <= valid_22;
   end
 
-  ofe_delay #(.WIDTH(11), .DEPTH(22)) u_delay_position (.clk(clk), .in_data({in_x, in_first, in_last}), .out_data({out_x, out_first, out_last}));
+  ofe_delay #(.WIDTH(11), .DEPTH(23)) u_delay_position (.clk(clk), .in_data({in_x, in_first, in_last}), .out_data({out_x, out_first, out_last}));
 
-  assign out_valid = valid_22;
-  assign out_u = u_22;
-  assign out_v = v_22;
-  assign out_code = code_22;
+  assign out_valid = valid_23;
+  assign out_u = u_23;
+  assign out_v = v_23;
+  assign out_code = code_23;
 
 endmodule
