@@ -115,8 +115,9 @@ while the FIFO is full would overwrite the word at its head.
 ``post_sof`` marks the first word committed after a pixel with ``first``, and
 ``post_eol`` the word of group 61 (word 59 of the row). ``last`` comes with
 column 511, sixteen columns after the frame's last word was committed.
-``frame_done`` is a one-cycle pulse in the cycle after that word leaves the
-FIFO, or in the cycle after ``last`` arrives when the word has already left.
+``frame_done`` is a one-cycle pulse in the cycle after that word leaves on
+the ``post_`` port, or in the cycle after ``last`` arrives when the word has
+already left.
 
 FIFOs and claims
 ----------------
@@ -231,9 +232,13 @@ port                    dir    width  description
                                       word
 ======================  =====  =====  =========================================
 
-``post_data``, ``post_valid``, ``post_sof`` and ``post_eol`` come from the
-FIFO head through the read multiplexer, so the partition registers them
-before its pins.
+``post_data``, ``post_valid``, ``post_sof`` and ``post_eol`` come from an
+output stage of one word after the FIFO, so they leave flops and reach the
+partition pins without logic. The stage takes the FIFO head whenever it is
+empty or its word leaves in the same cycle, which keeps one word a cycle
+under a steady ``post_ready``. A word taken into the stage frees its FIFO
+entry for the claim counter, so the stage adds one word of room and the
+depth rule is unchanged.
 
 Unit benches
 ------------

@@ -91,8 +91,25 @@ module ofe_reduce #(
     .read_data(head)
   );
 
+  // output stage, taken from the fifo whenever it is empty or being emptied
+  reg          out_valid;
+  reg  [129:0] out_word;
+  wire         out_clk;
+  wire         take = post_ready & out_valid;
+  wire         pop = (count != {COUNT{1'b0}}) & (~out_valid | post_ready);
+
+  ofe_clock_gate u_gate_out (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    out_word <= head;
+  end
+
   // pointers, fill, and free entries not yet claimed
-  wire pop = post_ready & (count != {COUNT{1'b0}});
   wire [COUNT-1:0] count_next = count + {{(COUNT-1){1'b0}}, commit} - {{(COUNT-1){1'b0}}, pop};
   wire [COUNT-1:0] open_next = open + {{(COUNT-1){1'b0}}, pop} - {{(COUNT-1){1'b0}}, out_claim};
 
@@ -104,6 +121,7 @@ module ofe_reduce #(
       open <= FULL;
       avail <= 1'b0;
       start_pending <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
       if (commit)
         write_pointer <= (write_pointer == LAST) ? {POINTER{1'b0}} : write_pointer + 1'b1;
@@ -116,6 +134,7 @@ module ofe_reduce #(
         start_pending <= 1'b1;
       else if (commit)
         start_pending <= 1'b0;
+      out_valid <= pop | (out_valid & ~post_ready);
     end
   end
 
@@ -123,6 +142,7 @@ module ofe_reduce #(
   wire [POINTER-1:0] newest = (write_pointer == {POINTER{1'b0}}) ? LAST : write_pointer - 1'b1;
   reg  [POINTER-1:0] last_entry;
   reg                last_pending;
+  reg                last_out;
   reg                done;
 
   always @(posedge clk) begin
@@ -130,29 +150,35 @@ module ofe_reduce #(
       last_entry <= newest;
   end
 
+  // the frame's last word is followed from the fifo into the output stage and out
   always @(posedge clk) begin
     if (!rst_n) begin
       last_pending <= 1'b0;
+      last_out <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= 1'b0;
+      done <= last_out & take;
+      if (take)
+        last_out <= 1'b0;
       if (in_valid & in_last) begin
-        if (count_next == {COUNT{1'b0}})
-          done <= 1'b1;
-        else
+        if (count_next != {COUNT{1'b0}})
           last_pending <= 1'b1;
+        else if (pop | (out_valid & ~post_ready))
+          last_out <= 1'b1;
+        else
+          done <= 1'b1;
       end else if (last_pending & pop & (read_pointer == last_entry)) begin
-        done <= 1'b1;
+        last_out <= 1'b1;
         last_pending <= 1'b0;
       end
     end
   end
 
   assign out_avail = avail;
-  assign post_data = head[127:0];
-  assign post_valid = count != {COUNT{1'b0}};
-  assign post_sof = head[129];
-  assign post_eol = head[128];
+  assign post_data = out_word[127:0];
+  assign post_valid = out_valid;
+  assign post_sof = out_word[129];
+  assign post_eol = out_word[128];
   assign frame_done = done;
 
 endmodule
