@@ -192,7 +192,10 @@ its pin. Both last as long as the pin is low.
 
 Copy 0 and the top's core-domain flops run on ``clk``. Copies 1 to 3 are clocked through
 ``ofe_clock_mux``, which selects ``scan_clk1`` to ``scan_clk3`` while
-``test_mode`` and ``scan_en`` are both high.
+``test_mode`` and ``scan_en`` are both high. The multiplexer is built from two
+library cells, an inverter on the select and an AO22 gate, instantiated in
+the RTL. With the select held constant by case analysis, only one clock
+reaches the copy and no clock-gating check is inferred on the gate.
 
 Scan
 ----

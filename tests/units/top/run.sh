@@ -9,6 +9,7 @@ cd "$root"
 
 memory="rtl/ofe_sram_256x128.v tb/models/fakeram_256x128.v"
 gate="rtl/ofe_clock_gate.v tests/units/top/ICGx1_ASAP7_75t_R.v"
+mux="tests/units/top/INVx1_ASAP7_75t_R.v tests/units/top/AO22x2_ASAP7_75t_R.v"
 failed=0
 
 run_bench() {
@@ -37,6 +38,6 @@ run_bench tb_prior_dist rtl/ofe_prior_dist.v rtl/ofe_rr_arbiter.v $memory $gate
 run_bench tb_post_merge rtl/ofe_post_merge.v rtl/ofe_rr_arbiter.v $memory $gate
 run_bench tb_top tests/units/top/strip_model.sv rtl/ofe_top.v rtl/ofe_reset_ctrl.v rtl/ofe_regs.v \
   rtl/ofe_frame_ctrl.v rtl/ofe_stream_in.v rtl/ofe_row_dist.v rtl/ofe_prior_dist.v rtl/ofe_post_merge.v \
-  rtl/ofe_xrelay.v rtl/ofe_scan_hop.v rtl/ofe_rr_arbiter.v rtl/ofe_sync.v rtl/ofe_clock_mux.v $memory $gate
+  rtl/ofe_xrelay.v rtl/ofe_scan_hop.v rtl/ofe_rr_arbiter.v rtl/ofe_sync.v rtl/ofe_clock_mux.v $mux $memory $gate
 
 exit $failed
