@@ -108,7 +108,7 @@ blocks a younger open one, and the two memories are served independently.
 ==========================  ========  ============================================
 buffer                      entries   note
 ==========================  ========  ============================================
-own queue                   16        ``SCATTER_QUEUE_DEPTH``, 8 to 32
+own queue                   8         ``SCATTER_QUEUE_DEPTH``, 8 to 32
 receive buffer, each link   8         ``DEPTH`` of ``ofe_xlink``, equal to the
                                       sender's credits
 send buffer, each link      2         in front of the ``tx`` output register
@@ -330,8 +330,8 @@ counterexample       run
 ``known_empty``      ``uniform55``, four entries into each just-cleared word
 ===================  ==============================================================
 
-Every case runs at a queue depth of 16, and ``random24``, ``collide``,
-``boundary6`` and ``uniform55`` also at 8 and 32, and all of them pass. The
+Every case runs at a queue depth of 8, and ``random24``, ``collide``,
+``boundary6`` and ``uniform55`` also at 16 and 32, and all of them pass. The
 runs at depth 16 were also made by hand in the project's simulator, with
 four-state values, and passed with the same cycle counts. ``random16`` passed
 there from two random start states of the units as well.
@@ -352,3 +352,9 @@ error in the follow path, in each of the four keys of the order, in
 admission, in the left boundary test, in the marker condition or in the
 receive-buffer condition of the gate each made the script fail, and so did
 removing either condition between the two readers.
+
+The depth is set to 8. The sizing rule takes the depth whose partition comes
+nearest the planned 27,000 cells. The partition is above that figure at every
+depth, and 8 gives the fewest cells with the same period time under 5.5 rows
+of downward motion. ``ofe_strip`` passes its parameter
+``SCATTER_QUEUE_DEPTH``, 8 by default, down to ``ofe_scatter``.

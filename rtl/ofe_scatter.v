@@ -1,5 +1,5 @@
 module ofe_scatter #(
-  parameter SCATTER_QUEUE_DEPTH = 16
+  parameter SCATTER_QUEUE_DEPTH = 8
 ) (
   input                clk,
   input                rst_n,

@@ -1,4 +1,6 @@
-module ofe_strip (
+module ofe_strip #(
+  parameter SCATTER_QUEUE_DEPTH = 8
+) (
   input          clk,
   input          rst_n,
   input  [1:0]   strip_index,
@@ -463,7 +465,9 @@ module ofe_strip (
   wire [50:0]        right1_entry;
   wire               right1_accept;
 
-  ofe_scatter u_scatter (
+  ofe_scatter #(
+    .SCATTER_QUEUE_DEPTH(SCATTER_QUEUE_DEPTH)
+  ) u_scatter (
     .clk(clk),
     .rst_n(rst_scatter),
     .strip_index(strip_scatter),

@@ -1,5 +1,5 @@
 module ring_copy #(
-  parameter QUEUE_DEPTH = 16,
+  parameter QUEUE_DEPTH = 8,
   parameter LINK_DEPTH = 8
 ) (
   input                clk,

@@ -40,25 +40,25 @@ run() {
   fi
 }
 
-build 16
-run 16 random8
-run 16 random16
-run 16 random24
-run 16 random24 +stall=0 +gap=0 +skew=0
-run 16 sparse +decouple=1 +pace=2 +kal_hold=20
-run 16 sparse +decouple=1 +pace=2 +warp_hold=20
-run 16 random24 +decouple=1 +pace=2 +kal_hold=20 +seed=3
-run 16 drain +decouple=1 +pace=2 +kal_hold=60
-run 16 collide +stall=5
-run 16 ties
-run 16 boundary6 +skew=1500
-run 16 boundary6 +slow=1 +stall=0
-run 16 boundary_up6 +slow=1 +stall=0 +skew=0
-run 16 boundary_up6 +slow=2 +seed=2
-run 16 uniform55 +stall=0 +gap=0 +skew=0
-run 16 uniform55 +stall=0 +gap=0 +skew=0 +pace=4
+build 8
+run 8 random8
+run 8 random16
+run 8 random24
+run 8 random24 +stall=0 +gap=0 +skew=0
+run 8 sparse +decouple=1 +pace=2 +kal_hold=20
+run 8 sparse +decouple=1 +pace=2 +warp_hold=20
+run 8 random24 +decouple=1 +pace=2 +kal_hold=20 +seed=3
+run 8 drain +decouple=1 +pace=2 +kal_hold=60
+run 8 collide +stall=5
+run 8 ties
+run 8 boundary6 +skew=1500
+run 8 boundary6 +slow=1 +stall=0
+run 8 boundary_up6 +slow=1 +stall=0 +skew=0
+run 8 boundary_up6 +slow=2 +seed=2
+run 8 uniform55 +stall=0 +gap=0 +skew=0
+run 8 uniform55 +stall=0 +gap=0 +skew=0 +pace=4
 
-for depth in 8 32; do
+for depth in 16 32; do
   build $depth
   run $depth random24
   run $depth collide +stall=5

@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 module tb_ring #(
-  parameter QUEUE_DEPTH = 16,
+  parameter QUEUE_DEPTH = 8,
   parameter LINK_DEPTH = 8
 );
 
