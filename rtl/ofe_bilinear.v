@@ -10,31 +10,25 @@ module ofe_bilinear (
   output [7:0] temporal
 );
 
-  // horizontal weights
-  wire [6:0] weight_left = 7'd64 - {1'b0, sample_fx};
-  wire [6:0] weight_right = {1'b0, sample_fx};
-
+  // horizontal interpolation as 64 a + fx (b - a), without the weight 64 - fx
   reg [13:0] upper;
   reg [13:0] lower;
   reg [5:0]  fy;
 
   always @(posedge clk) begin
-    upper <= weight_left * sample_00 + weight_right * sample_10;
-    lower <= weight_left * sample_01 + weight_right * sample_11;
+    upper <= {sample_00, 6'd0} + sample_fx * sample_10 - sample_fx * sample_00;
+    lower <= {sample_01, 6'd0} + sample_fx * sample_11 - sample_fx * sample_01;
     fy <= sample_fy;
   end
 
   // vertical weights
-  wire [6:0] weight_top = 7'd64 - {1'b0, fy};
-  wire [6:0] weight_bottom = {1'b0, fy};
-
   reg [19:0] top;
   reg [19:0] bottom;
   reg [7:0]  current;
 
   always @(posedge clk) begin
-    top <= weight_top * upper;
-    bottom <= weight_bottom * lower;
+    top <= {upper, 6'd0} - fy * upper;
+    bottom <= fy * lower;
     current <= pixel;
   end
 

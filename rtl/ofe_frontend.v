@@ -58,8 +58,8 @@ module ofe_frontend (
 
   // vertical kernels; the first pass makes no gradient row, so only its write
   // repeats row 0
-  wire [11:0] smooth = {4'd0, stored0} + {2'd0, stored1, 2'd0} + {1'b0, stored2, 2'd0} + {2'd0, stored2, 1'b0}
-                     + {2'd0, stored3, 2'd0} + {4'd0, newest};
+  wire [11:0] smooth_inner = {2'd0, stored1, 2'd0} + {1'b0, stored2, 2'd0} + {2'd0, stored2, 1'b0} + {2'd0, stored3, 2'd0};
+  wire [8:0]  smooth_outer = {1'b0, stored0} + {1'b0, newest};
   wire [10:0] derive = {3'd0, newest} + {2'd0, stored3, 1'b0} - {2'd0, stored1, 1'b0} - {3'd0, stored0};
 
   reg        valid4;
@@ -67,7 +67,8 @@ module ofe_frontend (
   reg        access4;
   reg        top_gradient4;
   reg        bottom_gradient4;
-  reg [11:0] smooth4;
+  reg [11:0] smooth_inner4;
+  reg [8:0]  smooth_outer4;
   reg [10:0] derive4;
   reg [31:0] pixels4;
   reg [95:0] gradients4;
@@ -77,21 +78,25 @@ module ofe_frontend (
     access4 <= access[1];
     top_gradient4 <= top_gradient[1];
     bottom_gradient4 <= bottom_gradient[1];
-    smooth4 <= smooth;
+    smooth_inner4 <= smooth_inner;
+    smooth_outer4 <= smooth_outer;
     derive4 <= derive;
     pixels4 <= top_pixel[1] ? {4{pixel3}} : {newest, stored3, stored2, stored1};
     gradients4 <= line_word[127:32];
   end
 
-  // horizontal kernels over columns c - 4 to c give the gradients of column c - 2
-  reg [11:0] smooth_past0;
-  reg [11:0] smooth_past1;
-  reg [11:0] smooth_past2;
-  reg [11:0] smooth_past3;
-  reg [10:0] derive_past0;
-  reg [10:0] derive_past1;
-  reg [10:0] derive_past2;
-  reg [10:0] derive_past3;
+  // horizontal kernels over columns c - 4 to c give the gradients of column c - 2;
+  // the terms of the four past columns are summed as the window shifts, so only
+  // the newest column is added in the cycle of the gradient
+  wire [11:0] smooth4 = smooth_inner4 + {3'd0, smooth_outer4};
+  reg  [11:0] smooth_past0;
+  reg  [11:0] smooth_past1;
+  reg  [11:0] smooth_past2;
+  reg  [10:0] derive_past0;
+  reg  [10:0] derive_past1;
+  reg  [10:0] derive_past2;
+  reg  [15:0] gx_rest;
+  reg  [15:0] gy_rest;
 
   wire kernel_clock;
 
@@ -106,19 +111,18 @@ module ofe_frontend (
     smooth_past0 <= smooth4;
     smooth_past1 <= smooth_past0;
     smooth_past2 <= smooth_past1;
-    smooth_past3 <= smooth_past2;
     derive_past0 <= derive4;
     derive_past1 <= derive_past0;
     derive_past2 <= derive_past1;
-    derive_past3 <= derive_past2;
+    gx_rest <= {3'd0, smooth_inner4, 1'b0} + {6'd0, smooth_outer4, 1'b0} - {3'd0, smooth_past1, 1'b0} - {4'd0, smooth_past2}
+             + 16'd128;
+    gy_rest <= {{3{derive4[10]}}, derive4, 2'd0} + {{3{derive_past0[10]}}, derive_past0, 2'd0}
+             + {{4{derive_past0[10]}}, derive_past0, 1'b0} + {{3{derive_past1[10]}}, derive_past1, 2'd0}
+             + {{5{derive_past2[10]}}, derive_past2} + 16'd128;
   end
 
-  wire [15:0] gx = {4'd0, smooth4} + {3'd0, smooth_past0, 1'b0} - {3'd0, smooth_past2, 1'b0} - {4'd0, smooth_past3}
-                 + 16'd128;
-  wire [15:0] gy = {{5{derive4[10]}}, derive4} + {{3{derive_past0[10]}}, derive_past0, 2'd0}
-                 + {{3{derive_past1[10]}}, derive_past1, 2'd0} + {{4{derive_past1[10]}}, derive_past1, 1'b0}
-                 + {{3{derive_past2[10]}}, derive_past2, 2'd0} + {{5{derive_past3[10]}}, derive_past3}
-                 + 16'd128;
+  wire [15:0] gx = {4'd0, smooth_inner4} + {7'd0, smooth_outer4} + gx_rest;
+  wire [15:0] gy = {{5{derive4[10]}}, derive4} + gy_rest;
 
   // |gx| and |gy| stay below 12,300, so the stored values never saturate
   reg        valid5;
