@@ -14,8 +14,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk axil_clk sca
 set core_clock core_clk
 set axil_clock axil_clk
 set test_clock core_clk
-set test_delay 0
+# The tester holds the test pins static in this mode and gets half the
+# period outside, so that any path from them still closes.
+set test_delay 472
 set test_inputs [get_ports {scan_in* test_mode scan_en scan_clk* rst_n}]
 source [file join [file dirname [info script]] ofe_top.ports.sdc]
-set_input_delay {*}[at_mean_arrival $axil_clock] -max 0 [get_ports axil_rst_n]
+# the tester drives the register reset directly, with half its period outside
+set_input_delay {*}[at_mean_arrival $axil_clock] -max 943 [get_ports axil_rst_n]
 set_input_delay {*}[at_mean_arrival $axil_clock] -min 0 [get_ports axil_rst_n]

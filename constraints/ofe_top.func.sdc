@@ -13,7 +13,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk axil_clk sca
 set core_clock core_clk
 set axil_clock axil_clk
 set test_clock core_clk
-set test_delay 0
+# The tester holds the test pins static in this mode and gets half the
+# period outside, so that any path from them still closes.
+set test_delay 472
 set test_inputs [get_ports {scan_in* test_mode scan_en scan_clk*}]
 source [file join [file dirname [info script]] ofe_top.ports.sdc]
 

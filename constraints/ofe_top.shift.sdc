@@ -23,5 +23,6 @@ set test_clock shift_clk0
 set test_delay 2000
 set test_inputs [get_ports {scan_in* test_mode scan_en rst_n}]
 source [file join [file dirname [info script]] ofe_top.ports.sdc]
-set_input_delay {*}[at_mean_arrival $axil_clock] -max 0 [get_ports axil_rst_n]
+# the tester drives the register reset like the other test pins
+set_input_delay {*}[at_mean_arrival $axil_clock] -max 2000 [get_ports axil_rst_n]
 set_input_delay {*}[at_mean_arrival $axil_clock] -min 0 [get_ports axil_rst_n]

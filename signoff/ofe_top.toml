@@ -20,6 +20,62 @@ lef = "build/ofe_strip/views/ofe_strip.lef"
 gds = "build/ofe_strip/final/ofe_strip.gds"
 lib = { slow = "build/ofe_strip/views/ofe_strip_SS.lib", fast = "build/ofe_strip/views/ofe_strip_FF.lib", typical = "build/ofe_strip/views/ofe_strip_TT.lib" }
 
+# Port budgets the limits leave to the project. In shift the streams and the
+# register port keep their functional budgets, on the shift clocks.
+[[timing.port]]
+name = ["s_prior_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+
+[[timing.port]]
+name = ["s_pix_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["m_post_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["s_axil_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
+# the tester's scan pins and the core reset get 2 ns of the 5 ns shift cycle
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["axil_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+# test pins are static outside shift (case analysis); the tester gets half
+# the period, and in capture it drives the resets past their synchronizers
+[[timing.port]]
+name = ["scan_clk*", "scan_in*", "scan_en", "test_mode", "scan_out*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 0.472]
+
+[[timing.port]]
+name = ["axil_rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 0.943]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ofe_top.func.sdc"]
