@@ -27,12 +27,13 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run "$@" --out "build/signoff/$out" -j 4
+  signoff run "$@" --out "build/signoff/$out" -j 8
 }
 
-step model-self-test python3 model/test_sf.py
-step bench-strip signoff_step ci-strip-bench signoff/ofe_strip.toml --only lock,design,bench
-step bench-top signoff_step ci-top-bench signoff/ofe_top.toml --only lock,design,bench
+step model-sf python3 model/test_sf.py
+step model-frame python3 model/test_model.py
+step bench-strip signoff_step ci-strip-bench signoff/ofe_strip.toml --only lock,design,bench,mutants
+step bench-top signoff_step ci-top-bench signoff/ofe_top.toml --only lock,design,bench,mutants
 step gpl-strip make gpl-strip
 step equiv-strip make equiv-strip
 step early-strip signoff_step ci-strip-early signoff/ofe_strip.toml --early build/ofe_strip/global/global.def
