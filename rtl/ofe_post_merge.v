@@ -260,7 +260,11 @@ module ofe_post_merge (
 
   always @(posedge out_clock) begin
     out_data <= queue_read ? queue_data1 : queue_data0;
-    {out_end, out_last, out_user} <= queue_read ? queue_flags1 : queue_flags0;
+    // flags of an empty queue read as zero, so tuser and tlast are known from reset on
+    if (queue_count == 2'd0)
+      {out_end, out_last, out_user} <= 3'b000;
+    else
+      {out_end, out_last, out_user} <= queue_read ? queue_flags1 : queue_flags0;
   end
 
   assign m_post_tdata = out_data;
