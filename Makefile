@@ -2,6 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 
 .PHONY: test install model cases units bench signoff
