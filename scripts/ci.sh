@@ -32,6 +32,7 @@ signoff_step() {
 
 step model-sf python3 model/test_sf.py
 step model-frame python3 model/test_model.py
+step xreset make xreset
 step bench-strip signoff_step ci-strip-bench signoff/ofe_strip.toml --only lock,design,bench,mutants
 step bench-top signoff_step ci-top-bench signoff/ofe_top.toml --only lock,design,bench,mutants
 step gpl-strip make gpl-strip
