@@ -386,6 +386,24 @@ if {$level eq "ofe_strip"} {
         report memories [expr {[lindex $core 2] - [lindex [box $ring] 2] < 1.0}] "prediction ring at the right edge"
     }
 
+    # columns: each pair stacked above the band, in line buffer, previous
+    # window and ring order from left to right
+    set columns {}
+    foreach unit {u_linebuf u_prevwin u_ring} {
+        set lower [memory $unit?u_mem0?u_ram]
+        set upper [memory $unit?u_mem1?u_ram]
+        if {$lower eq "" || $upper eq ""} continue
+        lassign [box $lower] x0 y0 x1 y1
+        lassign [box $upper] ux0 uy0 ux1 uy1
+        report memories [expr {abs($ux0 - $x0) < 0.01 && $uy0 >= $y1}] "$unit memories stacked in one column"
+        report memories [expr {$y0 >= $die_y0 + 30.0}] [format "$unit column stands above the 30 um band (at %.1f um)" [expr {$y0 - $die_y0}]]
+        lappend columns $x0
+    }
+    if {[llength $columns] == 3} {
+        report memories [expr {[lindex $columns 0] - [lindex $core 0] < 1.0}] "line buffers at the left edge"
+        report memories [expr {[lindex $columns 0] < [lindex $columns 1] && [lindex $columns 1] < [lindex $columns 2]}] "previous windows between line buffers and rings"
+    }
+
     foreach pattern {pix_* prior_* post_*} {
         check_side $pattern bottom
     }

@@ -1,16 +1,17 @@
 # outline
 #
-# The height holds the 30 um bottom band, two stacked memories and the halo
-# between them. The width gives 52% utilization once scan flops, taps and
-# repair buffers are in, counted here from the synthesized netlist.
+# The die is 1.6 times as tall as it is wide and holds the synthesized
+# netlist at 52% utilization, with scan flops, taps and repair buffers
+# counted in. The memories stand on the 30 um bottom band, so the height
+# above the memory stack holds logic across the whole width.
 set row 0.27
+set site 0.054
 set margin 1.08
 set memory_width 16.72
 set memory_height 84.0
 set halo 2.16
 set band_top 32.4
-set core_rows [expr {int(ceil(($band_top - $margin + 2 * $memory_height + $halo) / $row))}]
-set core_height [expr {$core_rows * $row}]
+set aspect 1.6
 
 set scan_growth 0.0
 foreach inst [[block] getInsts] {
@@ -24,10 +25,19 @@ foreach inst [[block] getInsts] {
 set repair_growth 1.08
 set least_channel 20.0
 set placed_area [expr {([standard_cell_area] + $scan_growth) * $repair_growth}]
-set core_width [expr {($placed_area + [macro_area]) / ($utilization * $core_height)}]
+set core_area [expr {($placed_area + [macro_area]) / $utilization}]
+
+# The margins count in the die's aspect: with the core height written as
+# aspect * (width + 2 * margin) - 2 * margin, the core width solves a
+# quadratic.
+set extra [expr {2 * $margin * ($aspect - 1)}]
+set core_width [expr {(sqrt($extra * $extra + 4 * $aspect * $core_area) - $extra) / (2 * $aspect)}]
 set core_width [expr {max($core_width, 3 * $memory_width + 2 * $least_channel)}]
 set core_width [snap $core_width 0.432]
-puts "floorplan: core $core_width x $core_height um, [format %.0f $placed_area] um2 of cells expected"
+set stack_height [expr {$band_top - $margin + 2 * $memory_height + $halo}]
+set core_height [expr {max($aspect * ($core_width + 2 * $margin) - 2 * $margin, $stack_height)}]
+set core_height [snap $core_height $row]
+puts [format "floorplan: core %.2f x %.2f um, %.0f um2 of cells expected" $core_width $core_height $placed_area]
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -42,11 +52,12 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # front end. Previous windows and prediction rings keep their pins on the
 # left. The channel between the line buffers and the previous windows holds
 # the front end and tensor, the one right of the previous windows the solve,
-# Kalman and ring access logic.
+# Kalman and ring access logic. Each column stands on the band, and every
+# memory keeps to the site and row grid.
 set lower_y $band_top
-set upper_y [expr {$band_top + $memory_height + $halo}]
+set upper_y [expr {$band_top + [snap [expr {$memory_height + $halo}] $row]}]
 set left_x $margin
-set right_x [expr {$margin + $core_width - $memory_width}]
+set right_x [expr {$margin + floor(($core_width - $memory_width) / $site + 1e-9) * $site}]
 set channel [expr {($core_width - 3 * $memory_width) / 2}]
 set centre_x [expr {floor(($left_x + $memory_width + $channel) / 0.432) * 0.432}]
 
