@@ -187,3 +187,45 @@ The bench takes these readings where the specification leaves a choice.
 * The timing of FRAME_DONE against a W1C write in the same cycle, and the
   exact edge of the frame start against a shadow write, are not checked,
   because the bench cannot see the frame start cycle.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic for
+each level and runs every bench run on each. The control draws pass at both
+levels. The general draw catches 25 of 30 at the top and 24 of 30 in the
+partition, against 26 needed, and the survivors are listed in ``tb/pending``.
+
+=========  ====================================  ===============================================
+level      survivor                              why no run catches it
+=========  ====================================  ===============================================
+top        ``ofe_post_merge.v:107``, offset bit   the offset leaves the 512-bit word, and the
+           9 of ``lower_data``                   two-state simulator folds it back onto the same
+                                                 128 bits, so the value does not change there
+top        ``ofe_sf_from_int.v:30``, negation of  Syy is a sum of squares below 2^19, so the
+           the Syy conversion                    negated branch is never taken
+top        ``ofe_ring_bank.v:203``, ``s2_first``  the period gate also waits for every pending
+           stuck at 0                            write to the row it opens, so only output
+                                                 timing moves, which the specification leaves free
+top        ``ofe_xlink.v:60``, credit bit 2 of    shows only with more than 8 entries waiting at
+           copy 1's right sender                 copy 2, which needs copy 1's clear pointer about
+                                                 60 words ahead; the row distributor's ping-pong
+                                                 let it lead by about 51 in every case tried
+top        ``ofe_entry_pool.v:147``, age bit of   needs slot 0 reused while three older entries of
+           copy 2's left pool                    one memory wait, with distinct blocks inside the
+                                                 used margin; no case reaches it
+partition  ``ofe_sf_pack.v:18``, underflow test   the product Sxy * Sxy of integer sums never comes
+           of Sxy * Sxy                          near the underflow exponent
+partition  ``ofe_sf_add.v:63``, hidden bit of     both operands of p + r are nonzero whenever the
+           the smaller operand in p + r          sum is used
+partition  ``ofe_sf_mul.v:23``, exponent bit 5    differs only for Sxx * Syy below 2 or above 2^33;
+           of Sxx * Syy                          Ix and Iy are bounded to 48, so the product stays
+                                                 below 2^32, and below 2 the determinant misses the
+                                                 default threshold
+partition  ``ofe_reduce.v:139``, ``in_last`` of   reaches only ``stat_frame_done``, which the top
+           the frame-done pulse                  does not connect
+partition  ``ofe_ring_bank.v:203``, ``s3_row``    no test yet
+           bit 4
+partition  ``ofe_xlink.v:61``, send-count reset   needs a core reset while copy 0's right link
+                                                 holds entries; no test yet
+=========  ====================================  ===============================================
