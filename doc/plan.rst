@@ -37,8 +37,12 @@ ring conflicts and scatter backpressure. The testbench measures the row time
 and the frame overhead separately on short frames and combines them for 1080
 rows (:doc:`testbench`).
 
-The scatter queue depth (8 to 32 entries, 16 planned) is the sizing
-parameter; the first synthesis sets it and the sustained rate follows it.
+The scatter queue depth (8 to 32 entries) is the sizing parameter. The
+first synthesis gave the partition 65,191 cells at a depth of 16 and 56,902
+at 8, against the 27,000 that the plan estimated, so the depth is 8, the
+nearest to the plan. Under uniform 5.5-row downward motion a period still
+takes its 1024 cycles at that depth (:doc:`prediction`), and the workload
+run measures 3.63 pixels per cycle with it.
 
 Strip partition
 ---------------
