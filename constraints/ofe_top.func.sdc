@@ -24,7 +24,9 @@ source [file join [file dirname [info script]] ofe_top.ports.sdc]
 # constrained; the bound replaces that check and keeps the wire to the first
 # stage short.
 set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$axil -max 0 [get_ports axil_rst_n]
+set_input_delay {*}$axil -min 0 [get_ports axil_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1886 -ignore_clock_latency -from [get_ports axil_rst_n]
