@@ -129,7 +129,7 @@ place-top: $(TOP)/detailed/detailed.odb
 
 # partition views, each corner in a session of its own
 $(STRIP)/views/inputs.sha: $(STRIP)/detailed/detailed.odb FORCE
-	$(call refresh_hash,$(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/common.tcl flow/flow.mk tools/tools.mk constraints/ofe_strip.func.sdc constraints/ofe_strip.ports.sdc,$(SS_LIBS) $(FF_LIBS) $(TT_LIBS))
+	$(call refresh_hash,$(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/common.tcl flow/lib/checks.tcl flow/flow.mk tools/tools.mk constraints/ofe_strip.func.sdc constraints/ofe_strip.ports.sdc,$(SS_LIBS) $(FF_LIBS) $(TT_LIBS))
 $(STRIP)/views/ofe_strip.lef: $(STRIP)/views/inputs.sha
 	@mkdir -p $(@D)/sdc
 	@sed '/set_driving_cell/d' constraints/ofe_strip.func.sdc > $(@D)/sdc/ofe_strip.func.sdc

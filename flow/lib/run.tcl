@@ -4,6 +4,7 @@ set stage $::env(STAGE)
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/checks.tcl
 source flow/$level/setup.tcl
 
 read_libraries
@@ -13,7 +14,13 @@ if {$::env(PREVIOUS) eq ""} {
 } else {
     read_db $::env(PREVIOUS)
 }
-read_sdc $sdc
+read_constraints $sdc
+
+# Scan inputs float from the scan swap until the chains are stitched in
+# the global stage, which checks the timing setup after stitching.
+if {$stage in {floorplan detailed}} {
+    check_constraints
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists power_layer_rc]} {
     foreach {layer resistance} $power_layer_rc {

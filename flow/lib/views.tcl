@@ -2,9 +2,10 @@ set corner $::env(CORNER)
 set folder $::env(STAGE_DIR)
 
 source flow/lib/common.tcl
+source flow/lib/checks.tcl
 read_libraries
 read_db $::env(PREVIOUS)
-read_sdc $::env(VIEW_SDC)
+read_constraints $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

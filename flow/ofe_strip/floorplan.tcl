@@ -97,3 +97,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 scan_swap_flops scan_en
+check_macros

@@ -18,3 +18,4 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x1
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+check_power -floorplanning

@@ -4,6 +4,16 @@ if {$stage eq "global"} {
     global_placement -timing_driven -density 0.55
     scan_stitch $chain_count "scan_in\[%d\]" "scan_out\[%d\]"
     global_placement -incremental -timing_driven -density 0.55
+    check_constraints
+
+    # lockup latches added by the stitch join the supply nets
+    global_connect
+
+    # legal cells, so that the placement and the supply connections can be judged
+    detailed_placement
+    check_placement -verbose
+    check_macros
+    check_power
     estimate_parasitics -placement
     write_timing_reports global
 } else {
@@ -14,7 +24,9 @@ if {$stage eq "global"} {
     repair_timing -setup
     detailed_placement
     improve_placement
-    check_placement
+    check_placement -verbose
+    check_macros
+    check_power
     estimate_parasitics -placement
     write_timing_reports detailed
 }

@@ -134,3 +134,4 @@ set_io_pin_constraint -region left:2-[expr {$copy_y - 4}] -pin_names [get_ports 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 scan_swap_flops scan_en
+check_macros

@@ -30,3 +30,6 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x1
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+# The top has no supply pins yet: its grid is fed at the bumps, so the check
+# asks only that each net is one connected whole.
+check_power -floorplanning -dont_require_terminals
