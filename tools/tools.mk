@@ -6,3 +6,5 @@ EQUIV_TOOL := eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR = $(PNR_TOOL) -exit
+
+include tools/equiv.mk
