@@ -28,7 +28,7 @@ instance               module              function
 =====================  ==================  =================================================================================================
 
 ``ofe_stream_in`` (the input register of one stream) and ``ofe_rr_arbiter``
-(a four-way round-robin arbiter) are helpers of these units.
+(a four-way round-robin arbiter) serve these units.
 
 Input and output registers
 --------------------------
