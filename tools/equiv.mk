@@ -3,7 +3,7 @@
 # symbolic link and inputs in its own folder, so it runs in the real folder
 # with its inputs one below. Scan is held off and the scan outputs, which the
 # RTL ties to 0, are taken off both designs.
-EQUIV_WALL_S ?= 1800
+EQUIV_WALL_S ?= 900
 
 .PHONY: equiv-strip
 equiv-strip: gpl-strip
