@@ -1,0 +1,60 @@
+# Rockport-OFE
+
+Rockport-OFE is a recursive optical-flow estimator for twelve 1920x1080 cameras
+at 120 frames/s, in ASAP7 at 1.06 GHz. Each pixel gets one gradient pass
+against the previous frame warped by a predicted flow, a Lucas-Kanade
+increment and a per-pixel Kalman update in a 19-bit short float. The posterior
+leaves as 2x2 blocks of 32 bits and returns one frame later as the prior. The
+block is hierarchical: the top `ofe_top` holds four copies `u_strip0` to
+`u_strip3` of one hardened strip partition `ofe_strip`, 30 SRAM macros in all.
+
+![placed strip partition](doc/images/ofe_strip_placed.png)
+
+The design is **not signed off**. Both levels are placed and meet setup at
+placement; no clock tree is built and no level is routed yet, so no full
+sign-off run has been made. The specification is in `doc/`
+(start with `doc/plan.rst`), the runs in `runs/`, and the open items in
+`signoff/pending` and `tb/pending`.
+
+## Targets and results
+
+Each figure names the run that produced it and its commit. Runs are
+recorded in `runs/README.rst`.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock at SS, partition | 943 ps, WNS >= 0 | +22.0 ps after placement and setup repair (not routed) | r05, c475f07 |
+| core clock at SS, top | 943 ps, WNS >= 0 | +52.6 ps after placement and setup repair (not routed) | r05, c475f07 |
+| sustained throughput | >= 3.2 pixels/cycle | 3.631 (1080-row frames back to back, from measured row time and frame overhead) | bench workload, 3843beb |
+| bench, 12 runs bit-exact against the model | all pass | 12 of 12 | signoff bench, 3843beb |
+| coverage, lines and branches | >= 90% | 99.3% and 98.4% (top) | signoff coverage, 0135640 |
+| mutants, all and control | 26 of 30, 14 of 20 | top 24 of 30, partition 23 of 30; control passes at both | CI run of c475f07 |
+| four-state reset simulation | no unknown control output | 0 unknown samples | `make xreset`, 3843beb |
+| scan flush, every chain | exact length and parity | 7 chains of 2,541 to 2,542 flops; 4 top chains of 1,134 and 28 copy chains through head and tail flops | `make scan-flush`, 417df77 |
+| partition cells | 27,000 planned, 54,000 limit | 58,632 (queue depth 8) | r05, c475f07 |
+| top cells of its own | 14,000 planned | 11,197 | r05, c475f07 |
+| SLVT share | <= 35% | 3.9% partition, 8.8% top | r05, c475f07 |
+| partition utilization and aspect | 52%, about 1.6 tall to 1 wide | 50.7%, 1.60 (156.8 x 251.1 um) | r05, c475f07 |
+| channels between copies | <= 12 um | 10.8 um | r05, c475f07 |
+| die | first estimate 550 x 310 um | 670.5 x 361.3 um | r05, c475f07 |
+| scan chains | 7 a copy, 4 at top, within 10% | balanced (see scan flush) | r05, c475f07 |
+| protocol models | no error | exchange, ring and ring pipeline pass | `make model`, 0a2c87d |
+| hold, shift hold, IR drop, DRC, LVS | sign-off | not run yet (no clock tree or routing) | |
+
+## Using the repository
+
+The flow needs the installed sign-off command `signoff`, the open tools
+(Verilator, Yosys, OpenROAD, KLayout) and the synthesis, place-and-route,
+simulation and equivalence tools listed in `tools/README.rst`, which also
+says which tool runs each step.
+
+| command | what it does |
+|---|---|
+| `make test` | the CI run: model self-test, bench on both levels, the partition through global placement, equivalence, early sign-off of both levels, target check |
+| `make place-strip`, `make place-top` | the layout flow of each level through detailed placement |
+| `make model` | the protocol models (outside CI, installs the model checker) |
+| `make cases` | regenerates `tests/cases` from the reference model |
+| `make units` | the unit benches of the partition's and the top's units |
+| `make signoff` | every level to sign-off |
+
+`build/` holds every generated file and is never committed.
