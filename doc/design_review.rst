@@ -43,8 +43,9 @@ R10    medium    The copy's IR run feeds its M6 pins along      Top M7 straps at
                  counted nowhere
 R11    medium    Drop computed at the typical corner (0.70 V)   Power for IR at SS (0.63 V)                     sign-off ir in both modes at both levels
                  disagrees with the millivolt goals
-R12    low       The outline could shrink below the memory      Height fixed by two memories, halos and the     floorplan target check in CI
-                 stack after a smaller synthesis                bottom band (about 202 um)
+R12    low       The outline could shrink below the memory      The outline is sized from the netlist at 52%    floorplan target check in CI
+                 stack after a smaller synthesis                and 1.6 tall to 1 wide, and the check holds
+                                                                the memory columns on the bottom band
 =====  ========  =============================================  ==============================================  ===============================================
 
 Second review

@@ -231,12 +231,16 @@ and tails.
 Floorplan
 ---------
 
-The partition is a rectangle about 1.6 tall to 1 wide at 52% utilization.
-Its height is two stacked memories (84 um each), their halos and a 30 um
-bottom band, about 202 um. Its width follows from the area: 4,400 um2 of
-placed cells (estimate) and 8,427 um2 of memories at 52% give 24,700 um2, or
-about 122 um; the first synthesis sets the real width. Memories are never
-rotated, because their pins sit on one vertical edge on M4.
+The partition is a rectangle 1.6 tall to 1 wide at 52% utilization, and
+the floorplan sizes it from the netlist on every run. The plan first set the
+height by two stacked memories (84 um each), their halos and a 30 um bottom
+band, about 202 um, and the width by the area, from an estimate of 4,400 um2
+of placed cells. The first synthesis gave about 11,100 um2 of placed cells
+with 8,427 um2 of memories, which at 202 um of height made the outline
+square. The outline is therefore 156.8 by 251.1 um (r05): the memory
+columns stand on the bottom band, and the height above them is one region of
+logic across the whole width. Memories are never rotated, because their pins
+sit on one vertical edge on M4.
 
 ==============  ==============================================================
 region          contents
@@ -254,13 +258,13 @@ right column    prediction ring 0 and 1 stacked at the right edge, pins
 ==============  ==============================================================
 
 The copies sit in a row above a strip of top logic and memories, with
-channels of 12 um at most. The strip is about 96 um tall, because a memory is
-84 um tall. The pixel row buffers face each other across their logic at the
+channels of 12 um at most. The strip is about 108 um tall, because a memory
+is 84 um tall. The pixel row buffers face each other across their logic at the
 centre, the prior buffers sit to the left of them and the posterior buffers
 to the right, each pair over its stream pins on the bottom edge. The register
 bank and the test logic sit at the left end, beside their pins on the left
-edge. The first estimate of the die is 4 x 124 + 3 x 12 + margins, about 550
-um, by 202 + 12 + 96, about 310 um.
+edge. The plan's first estimate of the die was 550 by 310 um; with the partition
+at 156.8 by 251.1 um the die is 670.5 by 361.3 um (r05).
 
 Copies route signals on M2 to M6 and the top on M2 to M7. The partition's grid
 has M1 and M2 rails and straps on M5 and M6, which also reach the memories'
