@@ -190,14 +190,14 @@ port                           dir    width  description
 =============================  =====  =====  ================================
 ``frame_start``                in     1
 ``frame_height``               in     11
-``row_write_*``                in/out        as at the control
+``row_write_*``                both          as at the control
 ``warp_data``                  in     128    four blocks of the prediction
-``warp_valid``, ``warp_ready``               handshake; ready is a flop
+``warp_valid``, ``ready``                    handshake; ready is a flop
 ``plan_open``                  in     1
 ``fetch_ready``                out    1
 ``fetch_take``                 in     1
-``sample_00`` to ``sample_11`` out    8      bilinear pixels at cycle 2
-``sample_fx``, ``sample_fy``   out    6      fractions at cycle 2
+``sample_00`` to ``11``        out    8      bilinear pixels at cycle 2
+``sample_fx``, ``fy``          out    6      fractions at cycle 2
 =============================  =====  =====  ================================
 
 ``ofe_linebuf``

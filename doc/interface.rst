@@ -227,7 +227,7 @@ port                    dir    width  description
 ``xl_rx_data``          in     54     entry from the left neighbour
 ``xl_rx_valid``         in     1
 ``xl_rx_credit``        out    1      one receive buffer entry freed
-``xr_*``                             as ``xl_*``, to and from the right neighbour
+``xr_*``                both          as ``xl_*``, to and from the right neighbour
 ``cfg_frame_height``    in     11     shadow of FRAME_HEIGHT, as it takes effect
 ``cfg_det_threshold``   in     19
 ``cfg_meas_noise``      in     19

@@ -21,24 +21,24 @@ row of pass ``yin`` (for ``yin`` below H).
 Units
 -----
 
-=================  ==============================================================
-module             function
-=================  ==============================================================
-``ofe_strip``      ports and their registers, reset distribution, unit wiring
-``ofe_strip_ctrl`` frame and row-pass counters, issue gate, flush
-``ofe_linebuf``    line buffer 0 and 1 (four image rows and four gradient rows)
-``ofe_frontend``   5-tap smoothing and derivative kernels, stored gradient format
-``ofe_prevwin``    previous window 0 and 1, row write buffer, look-ahead fetch
-``ofe_bilinear``   bilinear sample and temporal difference
-``ofe_tensor``     products and 5x5 sums
-``ofe_sf_*``       short-float conversion, add, multiply, divide, to integer
-``ofe_solve``      Lucas-Kanade increment, determinant test, measurement variance
-``ofe_kalman``     Kalman update, variance code conversion
-``ofe_reduce``     half-blocks, posterior word FIFO, ``post_`` port
-``ofe_scatter``    prior walks, saturation, destinations, own queue
-``ofe_xlink``      one exchange link: send side and receive buffer with credits
-``ofe_ring``       prediction ring 0 and 1: access pipeline, merge, bypass, clear pointer, admission
-=================  ==============================================================
+====================  ==============================================================
+module                function
+====================  ==============================================================
+``ofe_strip``         ports and their registers, reset distribution, unit wiring
+``ofe_strip_ctrl``    frame and row-pass counters, issue gate, flush
+``ofe_linebuf``       line buffer 0 and 1 (four image rows and four gradient rows)
+``ofe_frontend``      5-tap smoothing and derivative kernels, stored gradient format
+``ofe_prevwin``       previous window 0 and 1, row write buffer, look-ahead fetch
+``ofe_bilinear``      bilinear sample and temporal difference
+``ofe_tensor``        products and 5x5 sums
+``ofe_sf_*``          short-float conversion, add, multiply, divide, to integer
+``ofe_solve``         Lucas-Kanade increment, determinant test, measurement variance
+``ofe_kalman``        Kalman update, variance code conversion
+``ofe_reduce``        half-blocks, posterior word FIFO, ``post_`` port
+``ofe_scatter``       prior walks, saturation, destinations, own queue
+``ofe_xlink``         one exchange link: send side and receive buffer with credits
+``ofe_ring``          prediction ring 0 and 1: access pipeline, merge, bypass, clear pointer, admission
+====================  ==============================================================
 
 Memory instances keep these names, since the floorplan finds them by query:
 ``u_linebuf/u_mem0`` and ``u_mem1``, ``u_prevwin/u_mem0`` and ``u_mem1``,

@@ -91,25 +91,38 @@ All 30 memories are ``fakeram_256x128`` (256 words of 128 bits, one port, 218
 ps access in its typical-only view), each behind the wrapper
 ``ofe_sram_256x128``. The single port decides every access pattern.
 
-=====  ======================  ===================================  ==================================
-level  instances               contents                             accesses
-=====  ======================  ===================================  ==================================
-strip  ``u_linebuf/u_mem0, 1``  four image rows and four gradient   one read and one write a cycle,
-                               rows, one column a word, even        alternating between the two
-                               columns in 0
-strip  ``u_prevwin/u_mem0, 1``  16 previous-frame rows of 512        look-ahead reads, the incoming row
-                               columns, 16 pixels a word, even      written in idle cycles
-                               rows in 0
-strip  ``u_ring/u_mem0, 1``     eight block rows of 256 blocks,      warp reads, Kalman reads and
-                               four blocks a word, even block       clears, scatter read-modify-write
-                               rows in 0
-top    ``u_rowdist/u_mem0, 1``  one 1920-pixel row each, current    written at the stream rate, read
-                               and previous lanes                   by the four copies
-top    ``u_priordist/u_mem0,    one 960-block row of the prior      written at the stream rate, read
-       1``                     field each                           twice by each copy
-top    ``u_postmerge/u_mem0,    upper half-blocks of one block       see the posterior merge
-       1``                     row, finished blocks of one row
-=====  ======================  ===================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 36 36
+
+   * - level
+     - instances
+     - contents
+     - accesses
+   * - strip
+     - ``u_linebuf/u_mem0, 1``
+     - four image rows and four gradient rows, one column a word, even columns in 0
+     - one read and one write a cycle, alternating between the two
+   * - strip
+     - ``u_prevwin/u_mem0, 1``
+     - 16 previous-frame rows of 512 columns, 16 pixels a word, even rows in 0
+     - look-ahead reads, the incoming row written in idle cycles
+   * - strip
+     - ``u_ring/u_mem0, 1``
+     - eight block rows of 256 blocks, four blocks a word, even block rows in 0
+     - warp reads, Kalman reads and clears, scatter read-modify-write
+   * - top
+     - ``u_rowdist/u_mem0, 1``
+     - one 1920-pixel row each, current and previous lanes
+     - written at the stream rate, read by the four copies
+   * - top
+     - ``u_priordist/u_mem0, 1``
+     - one 960-block row of the prior field each
+     - written at the stream rate, read twice by each copy
+   * - top
+     - ``u_postmerge/u_mem0, 1``
+     - upper half-blocks of one block row, finished blocks of one row
+     - see the posterior merge
 
 Every strip memory is full, so a copy reduces along the row only, and the
 posterior merge at the top completes each 2x2 block against the stored
