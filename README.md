@@ -41,6 +41,29 @@ recorded in `runs/README.rst`.
 | protocol models | no error | exchange, ring and ring pipeline pass | `make model`, 0a2c87d |
 | hold, shift hold, IR drop, DRC, LVS | sign-off | not run yet (no clock tree or routing) | |
 
+## Closed and open
+
+Closed: the specification (`doc/`), the bit-exact reference model and its
+cases, the protocol models, the whole RTL at full size (four copies, 30
+memories), the self-checking testbench (12 runs, bit-exact, 3.63 pixels per
+cycle), constraints for the three modes at both levels, and the flow through
+detailed placement at both levels on the designed floorplans, with setup met
+at placement, scan stitched and every floorplan and scan target held by
+`scripts/check_targets.tcl`. The partition's netlist after global placement
+is proved equal to its RTL. Both early sign-off runs pass.
+
+Open:
+
+- Mutants: 24 of 30 at the top and 23 of 30 in the partition, against 26;
+  the survivors and their reasons are in `tb/pending` and
+  `doc/testbench.rst`.
+- Clock trees, routing, GDS, hold, IR drop, DRC, LVS and the full sign-off
+  runs of both levels in both IR variants; flat timing across the hierarchy.
+- The partition is 58,632 cells after synthesis against the plan's estimate
+  of 27,000 (and the limits' planned 54,000); the arithmetic of the solve and
+  the Kalman update alone is about 16,000 cells (`doc/solve.rst`).
+- RTL freeze has not been declared.
+
 ## Using the repository
 
 The flow needs the installed sign-off command `signoff`, the open tools
