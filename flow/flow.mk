@@ -38,7 +38,7 @@ STRIP := $(BUILD)/ofe_strip
 TOP := $(BUILD)/ofe_top
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) $(wildcard tools/*.tcl) flow/flow.mk tools/tools.mk
 
-.PHONY: synth-strip gpl-strip place-strip views-strip synth-top place-top gpl-top check-targets FORCE
+.PHONY: synth-strip gpl-strip place-strip views-strip cts-strip route-strip synth-top place-top gpl-top check-targets FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs' content changes: the hash file
@@ -144,6 +144,28 @@ $(STRIP)/views/ofe_strip.lef: $(STRIP)/views/inputs.sha
 	done
 
 views-strip: $(STRIP)/views/ofe_strip.lef
+
+# clock tree, global and detailed routing of the partition
+ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/ofe_strip/setup.tcl $(wildcard constraints/ofe_strip.*)
+ROUTE_CONTENT := $(CELL_LEFS) $(SS_LIBS) $(DONT_USE) $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(STRIP)/cts/inputs.sha: $(STRIP)/detailed/detailed.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(ROUTE_INPUTS) flow/ofe_strip/cts.tcl,$(ROUTE_CONTENT))
+$(STRIP)/cts/cts.odb: $(STRIP)/cts/inputs.sha
+	$(call run_stage,ofe_strip,cts,cts,$(STRIP)/detailed/detailed.odb)
+
+$(STRIP)/grt/inputs.sha: $(STRIP)/cts/cts.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(ROUTE_INPUTS) flow/ofe_strip/grt.tcl,$(ROUTE_CONTENT))
+$(STRIP)/grt/grt.odb: $(STRIP)/grt/inputs.sha
+	$(call run_stage,ofe_strip,grt,grt,$(STRIP)/cts/cts.odb)
+
+$(STRIP)/route/inputs.sha: $(STRIP)/grt/grt.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(ROUTE_INPUTS) flow/ofe_strip/route.tcl,$(ROUTE_CONTENT))
+$(STRIP)/route/route.odb: $(STRIP)/route/inputs.sha
+	$(call run_stage,ofe_strip,route,route,$(STRIP)/grt/grt.odb)
+
+cts-strip: $(STRIP)/cts/cts.odb
+route-strip: $(STRIP)/route/route.odb
 
 CHECK_LEVELS ?= ofe_strip ofe_top
 CHECK_STAGE ?= detailed

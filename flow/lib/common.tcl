@@ -89,3 +89,53 @@ proc write_timing_reports {name} {
     report_tns -min -digits 1 >> $folder/$name.summary.rpt
     report_design_area >> $folder/$name.summary.rpt
 }
+
+# clock nets reached from a root net through buffers alone, so not behind a gate
+proc buffered_clock_nets {root} {
+    set pending [list $root]
+    set found {}
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A pin joins the clock net of the nearest register below the root's buffers.
+proc hang_on_nearest_leaf {pin root} {
+    lassign [box_centre [$pin getBBox]] x y
+    set best ""
+    set best_distance 0
+    foreach net [buffered_clock_nets $root] {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "CLK"} continue
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [box_centre [$iterm getBBox]] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no register clock net below [$root getName]"
+    }
+    $pin connect $best
+    puts "clock: [[$pin getInst] getName] joins [$best getName], [format %.1f [microns $best_distance]] um from its register"
+}

@@ -14,7 +14,15 @@ if {$::env(PREVIOUS) eq ""} {
 } else {
     read_db $::env(PREVIOUS)
 }
+
+# After the tree, clocks are propagated and the port budgets follow it.
+if {$stage in {grt route final}} {
+    set ::clock_tree_built 1
+}
 read_constraints $sdc
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 
 # Scan inputs float from the scan swap until the chains are stitched in
 # the global stage, which checks the timing setup after stitching.
@@ -30,4 +38,6 @@ if {[info exists power_layer_rc]} {
 set_dont_use $::env(DONT_USE)
 
 source flow/$level/$::env(SCRIPT).tcl
-save_stage $stage
+if {![info exists stage_saved]} {
+    save_stage $stage
+}

@@ -5,3 +5,6 @@ set min_routing_layer M2
 set max_routing_layer M6
 set chain_count 7
 set utilization 0.52
+set clock_skew_limit 30
+set hold_margin 20
+set route_time_limit 2400

@@ -1,0 +1,47 @@
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# The tree builder puts the memories on a tree of their own, which clocks
+# them well before the registers. They leave the clock net here and join
+# the register tree's nearest leaf once it is built.
+set memories {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set pin [$inst findITerm clk]
+    lappend memories $inst [$pin getNet]
+    $pin disconnect
+}
+
+# Wires are estimated from the extraction rules from here on. The wire
+# values alone put the tree at twice its extracted latency, and hold repair
+# then pads the wrong registers.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+    -max_skew $clock_skew_limit
+
+foreach {inst net} $memories {
+    hang_on_nearest_leaf [$inst findITerm clk] $net
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $::env(STAGE_DIR)/cts.skew.rpt
+report_clock_latency -digits 1 >> $::env(STAGE_DIR)/cts.skew.rpt
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+check_constraints
+estimate_parasitics -placement
+write_timing_reports tree
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_power
+estimate_parasitics -placement
+write_timing_reports cts
