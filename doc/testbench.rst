@@ -18,10 +18,13 @@ each run below::
     verilator --binary --timing --top ofe_tb -Mdir build/bench \
         rtl/*.v tb/models/fakeram_256x128.v \
         $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
         tb/ofe_tb.sv
     build/bench/Vofe_tb +test=workload +period_ns=0.943
 
-The kit file supplies the model of the clock-gate cell. The bench also runs
+The kit files supply the models of the clock-gate cell and of the inverter
+and AO22 cells in the clock multiplexers. The bench also runs
 unchanged in the four-state simulator (see ``tools/README.rst``).
 
 ================  ==========================================================
@@ -61,9 +64,12 @@ run                 cases            checks
                                      has been presented
 ``axil_reset``      smallest         a register reset in mid-frame, with the
                                      tests listed under resets
+``exchange``        exchange,        a core reset two cycles long in the first
+                    strong_edge      exchange frame, once 977 prior beats have
+                                     been taken; then a strong_edge frame and the
+                                     whole exchange frame
 ``occlusion``,      the case of the  every frame of the case
 ``scatter_word``,   same name
-``exchange``,
 ``downward``,
 ``edges``,
 ``strong_edge``,
@@ -137,6 +143,12 @@ register reset            ``awready``, ``wready``, ``arready``, ``bvalid``
                           again
 ========================  ================================================
 
+The short core reset of the ``exchange`` run is the shortest that the design
+takes whole (see the readings below). It cuts the preload while copy 0 sends a
+burst of entries to copy 1, and the strong_edge frame after it has zero motion
+everywhere, so an exchange entry kept across the reset would win its slot and
+change the posterior.
+
 The first core reset comes once the first posterior beats of a frame have
 been sent, while the pixel stream is still flowing. During the reset the
 stream inputs keep presenting the rest of the cut frame, so the first cycle
@@ -184,6 +196,11 @@ The bench takes these readings where the specification leaves a choice.
   on the frame only.
 * A core reset does not clear FRAME_DONE, which is a register, and a register
   reset does not clear FRAME_COUNT, which counts frames since the core reset.
+* The specification sets no shortest core reset. The bench holds ``rst_n``
+  low for at least two ``clk`` cycles. After a one-cycle pulse the exchange
+  relays of the top leave reset before the partitions' links enter it, so an
+  entry or credit sent just before the reset reaches the neighbour after its
+  link has been cleared, and the next frame can differ.
 * The timing of FRAME_DONE against a W1C write in the same cycle, and the
   exact edge of the frame start against a shadow write, are not checked,
   because the bench cannot see the frame start cycle.
@@ -196,36 +213,53 @@ each level and runs every bench run on each. The control draws pass at both
 levels. The general draw catches 25 of 30 at the top and 24 of 30 in the
 partition, against 26 needed, and the survivors are listed in ``tb/pending``.
 
-=========  ====================================  ===============================================
-level      survivor                              why no run catches it
-=========  ====================================  ===============================================
-top        ``ofe_post_merge.v:107``, offset bit   the offset leaves the 512-bit word, and the
-           9 of ``lower_data``                   two-state simulator folds it back onto the same
-                                                 128 bits, so the value does not change there
-top        ``ofe_sf_from_int.v:30``, negation of  Syy is a sum of squares below 2^19, so the
-           the Syy conversion                    negated branch is never taken
-top        ``ofe_ring_bank.v:203``, ``s2_first``  the period gate also waits for every pending
-           stuck at 0                            write to the row it opens, so only output
-                                                 timing moves, which the specification leaves free
-top        ``ofe_xlink.v:60``, credit bit 2 of    shows only with more than 8 entries waiting at
-           copy 1's right sender                 copy 2, which needs copy 1's clear pointer about
-                                                 60 words ahead; the row distributor's ping-pong
-                                                 let it lead by about 51 in every case tried
-top        ``ofe_entry_pool.v:147``, age bit of   needs slot 0 reused while three older entries of
-           copy 2's left pool                    one memory wait, with distinct blocks inside the
-                                                 used margin; no case reaches it
-partition  ``ofe_sf_pack.v:18``, underflow test   the product Sxy * Sxy of integer sums never comes
-           of Sxy * Sxy                          near the underflow exponent
-partition  ``ofe_sf_add.v:63``, hidden bit of     both operands of p + r are nonzero whenever the
-           the smaller operand in p + r          sum is used
-partition  ``ofe_sf_mul.v:23``, exponent bit 5    differs only for Sxx * Syy below 2 or above 2^33;
-           of Sxx * Syy                          Ix and Iy are bounded to 48, so the product stays
-                                                 below 2^32, and below 2 the determinant misses the
-                                                 default threshold
-partition  ``ofe_reduce.v:139``, ``in_last`` of   reaches only ``stat_frame_done``, which the top
-           the frame-done pulse                  does not connect
-partition  ``ofe_ring_bank.v:203``, ``s3_row``    no test yet
-           bit 4
-partition  ``ofe_xlink.v:61``, send-count reset   needs a core reset while copy 0's right link
-                                                 holds entries; no test yet
-=========  ====================================  ===============================================
+The ``exchange`` run catches the partition's mutant that keeps copy 0's
+right send count through a core reset. A reset of three cycles or more
+empties the send buffer without that reset, because the credits are reset at
+once and the count drains one entry a cycle. With two cycles an entry is left
+only when the reset meets the link out of credits with one entry waiting and
+another being pushed, which happens in one cycle of the first exchange frame,
+so the run places its reset there by the count of prior beats. A change in the
+timing of that frame can move the cycle, and the mutant would then survive
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 50
+
+   * - level
+     - survivor
+     - why no run catches it
+   * - top
+     - ``ofe_post_merge.v:107``, offset bit 9 of ``lower_data``
+     - the offset leaves the 512-bit word, and the two-state simulator folds it back onto the same 128 bits, so the value does not change there
+   * - top
+     - ``ofe_sf_from_int.v:30``, negation of the Syy conversion
+     - Syy is a sum of squares below 2^19, so the negated branch is never taken
+   * - top
+     - ``ofe_ring_bank.v:203``, ``s2_first`` stuck at 0
+     - the period gate also waits for every pending write to the row it opens, so only output timing moves, which the specification leaves free
+   * - top
+     - ``ofe_xlink.v:60``, credit bit 2 of copy 1's right sender
+     - shows only with more than 8 entries waiting at copy 2, which needs copy 1's clear pointer about 60 words ahead; the row distributor's ping-pong let it lead by about 51 in every case tried
+   * - top
+     - ``ofe_entry_pool.v:147``, age bit of copy 2's left pool
+     - needs slot 0 reused while three older entries of one memory wait, with distinct blocks inside the used margin; no case reaches it
+   * - partition
+     - ``ofe_sf_pack.v:18``, underflow test of Sxy * Sxy
+     - the product Sxy * Sxy of integer sums never comes near the underflow exponent
+   * - partition
+     - ``ofe_sf_add.v:63``, hidden bit of the smaller operand in p + r
+     - both operands of p + r are nonzero whenever the sum is used
+   * - partition
+     - ``ofe_reduce.v:163``, ``in_last`` of the frame-done pulse
+     - reaches only ``stat_frame_done``, which the top does not connect
+   * - partition
+     - ``ofe_ring_bank.v:203``, ``s3_row`` bit 4 of copy 0's odd-row bank
+     - the row of stages 3 and 4 and of the written stage serves only the pending flag of the period gate, so a write to a row whose bit 4 is clear goes unseen there from stage 3 on; the gate can then open the row at the earliest in the cycle after the write's stage 4, its first warp read reaches the memory one cycle after the write, and the data read are the same, while a false match only holds the gate until the write has landed; so only timing can move, and in ``workload`` and ``downward`` not even that
+   * - partition
+     - ``ofe_kalman.v:183``, bit 0 of the positive saturation of the v sum
+     - not analysed yet
+   * - partition
+     - ``ofe_delay.v:18``, bit 16 of the Kalman stage's delayed ``r`` held at 1
+     - not analysed yet

@@ -575,6 +575,7 @@ module ofe_tb;
   // reset windows
   int core_low_count = 0;
   int core_high_count = 0;
+  int core_fall_count = 0;
   int axil_low_count = 0;
   int axil_high_count = 0;
 
@@ -587,6 +588,10 @@ module ofe_tb;
       if (core_high_count < 1000000)
         core_high_count <= core_high_count + 1;
     end
+    if (!rst_n && core_low_count == 0)
+      core_fall_count <= 1;
+    else if (core_fall_count < 1000000)
+      core_fall_count <= core_fall_count + 1;
   end
 
   always @(posedge axil_clk) begin
@@ -600,9 +605,13 @@ module ofe_tb;
     end
   end
 
+  // a pulse shorter than the grace is judged from the grace on
+  function automatic bit core_reset_arriving();
+    return (!rst_n && core_low_count < CORE_GRACE) || core_fall_count < CORE_GRACE;
+  endfunction
+
   function automatic bit core_in_reset();
-    return (!rst_n && core_low_count >= CORE_GRACE) ||
-           (rst_n && core_high_count < RING_CLEAR_CYCLES);
+    return !core_reset_arriving() && (!rst_n || core_high_count < RING_CLEAR_CYCLES);
   endfunction
 
   // stream protocol and core reset checks
@@ -614,7 +623,7 @@ module ofe_tb;
       if (s_pix_tready !== 1'b0 || s_prior_tready !== 1'b0 || m_post_tvalid !== 1'b0)
         report_error($sformatf("core reset: s_pix_tready %b s_prior_tready %b m_post_tvalid %b must be low during the reset and the %0d cycles after it",
                                s_pix_tready, s_prior_tready, m_post_tvalid, RING_CLEAR_CYCLES));
-    end else if (held_valid && rst_n) begin
+    end else if (held_valid && rst_n && !core_reset_arriving()) begin
       if (m_post_tvalid !== 1'b1)
         report_error("protocol: m_post_tvalid fell before m_post_tready");
       else if ({m_post_tuser, m_post_tlast, m_post_tdata} !== held_beat)
@@ -1218,6 +1227,16 @@ module ofe_tb;
     rst_n = 1'b1;
   endtask
 
+  task automatic core_reset_edges(int low_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (low_cycles)
+      @(negedge clk);
+    rst_n = 1'b1;
+    repeat (CORE_GRACE)
+      @(negedge clk);
+  endtask
+
   task automatic check_kept_registers(int id, string when);
     check_register(CONTROL, ENABLE, 32'hFFFF_FFFF, when);
     check_register(FRAME_HEIGHT, case_cfg[id][1], 32'hFFFF_FFFF, when);
@@ -1281,6 +1300,46 @@ module ofe_tb;
     send_frame(a, next);
     wait_frames(2);
     poll_register(FRAME_COUNT, 1, 32'hFFFF_FFFF, "after the frame that followed the second core reset");
+    finish_traffic();
+  endtask
+
+  // prior beats taken before the short core reset of the exchange run; the
+  // reset then meets copy 0's right link out of credits with an entry waiting
+  // and another being pushed, the one cycle of the frame in which two cycles
+  // of reset do not empty its send buffer
+  localparam int EXCHANGE_CUT = 977;
+
+  task automatic run_exchange();
+    int id;
+    int other;
+    load_case("exchange", id);
+    load_case("strong_edge", other);
+    for (int j = 1; j < 6; j++)
+      if (case_cfg[other][j] != case_cfg[id][j])
+        report_error("the exchange and strong_edge cases need the same registers");
+    watchdog_limit = 60000 + frame_budget(case_height[id], 2) + frame_budget(case_height[other], 1);
+    apply_resets();
+    program_case(id);
+    axil_write(CONTROL, ENABLE);
+
+    // an entry kept across the reset would win its slot in the other frame
+    expect_frame(id, 0);
+    send_frame(id, 0);
+    while (beats_taken[1] < EXCHANGE_CUT)
+      @(posedge clk);
+    core_reset_edges(2);
+    drop_expected_head();
+    expect_frame(other, 0);
+    send_frame(other, 0);
+    wait_frames(1);
+    poll_register(FRAME_COUNT, 1, 32'hFFFF_FFFF, "after the frame that followed the short core reset");
+
+    expect_frame(id, 0);
+    send_frame(id, 0);
+    wait_frames(2);
+    poll_register(FRAME_COUNT, 2, 32'hFFFF_FFFF, "after the exchange frame");
+    check_register(STATUS, FRAME_DONE, BUSY | FRAME_DONE, "after the exchange frame");
+    check_frame_cycles(1, tuser_edges_pix[2], tuser_edges_prior[2]);
     finish_traffic();
   endtask
 
@@ -1393,7 +1452,8 @@ module ofe_tb;
       "core_reset": run_core_reset();
       "axil_reset": run_axil_reset();
       "backpressure": run_backpressure();
-      "occlusion", "scatter_word", "exchange", "downward", "edges", "strong_edge", "vinteger":
+      "exchange": run_exchange();
+      "occlusion", "scatter_word", "downward", "edges", "strong_edge", "vinteger":
         run_case(test_name);
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
