@@ -210,7 +210,7 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic for
 each level and runs every bench run on each. The control draws pass at both
-levels. The general draw catches 25 of 30 at the top and 24 of 30 in the
+levels. The general draw catches 24 of 30 at the top and 24 of 30 in the
 partition, against 26 needed, and the survivors are listed in ``tb/pending``.
 
 The ``exchange`` run catches the partition's mutant that keeps copy 0's
@@ -245,6 +245,9 @@ again.
    * - top
      - ``ofe_entry_pool.v:147``, age bit of copy 2's left pool
      - needs slot 0 reused while three older entries of one memory wait, with distinct blocks inside the used margin; no case reaches it
+   * - top
+     - ``ofe_clock_mux.v:16``, ``select_test`` inverted at the AO22 cell of copy 1's clock multiplexer
+     - not analysed yet
    * - partition
      - ``ofe_sf_pack.v:18``, underflow test of Sxy * Sxy
      - the product Sxy * Sxy of integer sums never comes near the underflow exponent
