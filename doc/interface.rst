@@ -159,7 +159,9 @@ Resets
 ------
 
 ``rst_n`` and ``axil_rst_n`` are each synchronized to their clock by two flops,
-and act for as long as they are low plus the synchronizer's two cycles.
+and act for as long as they are low plus the synchronizer's two cycles. A core
+reset acts for at least four core cycles inside the block, however short the
+pulse at the pin.
 
 Core reset alone
   Every core-domain pipeline, buffer and counter is emptied, and the frame in

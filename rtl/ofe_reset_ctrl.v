@@ -28,13 +28,25 @@ module ofe_reset_ctrl (
   wire core_source = test_mode ? rst_n : core_synced;
   wire axil_source = test_mode ? axil_rst_n : axil_synced;
 
+  // Every core reset is stretched to at least four cycles. The copies take
+  // the reset two cycles after the top's relays, and a shorter pulse would
+  // let an entry cross a link that one side has already cleared.
+  reg [1:0] core_hold;
+
+  always @(posedge clk) begin
+    if (!core_source)
+      core_hold <= 2'd3;
+    else if (core_hold != 2'd0)
+      core_hold <= core_hold - 2'd1;
+  end
+
   // core tree
   reg       core_root;
   reg [3:0] strip_leaf;
   reg [3:0] core_leaf;
 
   always @(posedge clk) begin
-    core_root <= core_source;
+    core_root <= core_source && core_hold == 2'd0;
     strip_leaf <= {4{core_root}};
     core_leaf <= {4{core_root}};
   end

@@ -1303,10 +1303,10 @@ module ofe_tb;
     finish_traffic();
   endtask
 
-  // prior beats taken before the short core reset of the exchange run; the
-  // reset then meets copy 0's right link out of credits with an entry waiting
-  // and another being pushed, the one cycle of the frame in which two cycles
-  // of reset do not empty its send buffer
+  // prior beats taken before the one-cycle core reset of the exchange run;
+  // the reset then meets copy 0's right link out of credits with an entry
+  // waiting and another being pushed, and a reset shorter than the block's
+  // own minimum would leave that entry behind
   localparam int EXCHANGE_CUT = 977;
 
   task automatic run_exchange();
@@ -1327,7 +1327,7 @@ module ofe_tb;
     send_frame(id, 0);
     while (beats_taken[1] < EXCHANGE_CUT)
       @(posedge clk);
-    core_reset_edges(2);
+    core_reset_edges(1);
     drop_expected_head();
     expect_frame(other, 0);
     send_frame(other, 0);
