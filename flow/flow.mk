@@ -38,7 +38,7 @@ STRIP := $(BUILD)/ofe_strip
 TOP := $(BUILD)/ofe_top
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) $(wildcard tools/*.tcl) flow/flow.mk tools/tools.mk
 
-.PHONY: synth-strip gpl-strip place-strip views-strip cts-strip route-strip synth-top place-top gpl-top check-targets FORCE
+.PHONY: synth-strip gpl-strip place-strip views-strip cts-strip route-strip final-strip synth-top place-top gpl-top check-targets FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs' content changes: the hash file
@@ -164,8 +164,15 @@ $(STRIP)/route/inputs.sha: $(STRIP)/grt/grt.odb FORCE
 $(STRIP)/route/route.odb: $(STRIP)/route/inputs.sha
 	$(call run_stage,ofe_strip,route,route,$(STRIP)/grt/grt.odb)
 
+# fillers, the layout and the parasitics of the routed partition
+$(STRIP)/final/inputs.sha: $(STRIP)/route/route.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(ROUTE_INPUTS) flow/ofe_strip/final.tcl,$(ROUTE_CONTENT) $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds))
+$(STRIP)/final/ofe_strip.odb: $(STRIP)/final/inputs.sha
+	$(call run_stage,ofe_strip,final,final,$(STRIP)/route/route.odb)
+
 cts-strip: $(STRIP)/cts/cts.odb
 route-strip: $(STRIP)/route/route.odb
+final-strip: $(STRIP)/final/ofe_strip.odb
 
 CHECK_LEVELS ?= ofe_strip ofe_top
 CHECK_STAGE ?= detailed

@@ -116,8 +116,9 @@ proc box_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A pin joins the clock net of the nearest register below the root's buffers.
-proc hang_on_nearest_leaf {pin root} {
+# A pin joins the clock net one buffer above the nearest register below the
+# root's buffers, so that it is clocked a buffer delay ahead of the leaves.
+proc hang_above_nearest_leaf {pin root} {
     lassign [box_centre [$pin getBBox]] x y
     set best ""
     set best_distance 0
@@ -135,6 +136,11 @@ proc hang_on_nearest_leaf {pin root} {
     }
     if {$best eq ""} {
         error "no register clock net below [$root getName]"
+    }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set best [[[$iterm getInst] findITerm A] getNet]
+        }
     }
     $pin connect $best
     puts "clock: [[$pin getInst] getName] joins [$best getName], [format %.1f [microns $best_distance]] um from its register"

@@ -1,8 +1,8 @@
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# The tree builder puts the memories on a tree of their own, which clocks
-# them well before the registers. They leave the clock net here and join
-# the register tree's nearest leaf once it is built.
+# The tree builder would put the memories on a tree of their own, clocked
+# apart from the registers. They leave the clock net here and join
+# the register tree one level above its nearest leaf once it is built.
 set memories {}
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -11,17 +11,13 @@ foreach inst [[block] getInsts] {
     $pin disconnect
 }
 
-# Wires are estimated from the extraction rules from here on. The wire
-# values alone put the tree at twice its extracted latency, and hold repair
-# then pads the wrong registers.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -max_skew $clock_skew_limit
+# Wires are estimated from the extraction rules from here on. The platform's
+# wire values put the tree about 90 ps later than extraction does.
+estimate_as_extracted
+build_clock_tree BUFx12_ASAP7_75t_R {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} $clock_skew_limit
 
 foreach {inst net} $memories {
-    hang_on_nearest_leaf [$inst findITerm clk] $net
+    hang_above_nearest_leaf [$inst findITerm clk] $net
 }
 detailed_placement
 estimate_parasitics -placement
@@ -36,8 +32,14 @@ check_constraints
 estimate_parasitics -placement
 write_timing_reports tree
 
+# The memory has one view for all corners, so its hold time stays while the
+# registers that feed it speed up at the fast corner. Its pins get that much
+# more hold margin while hold is repaired here.
+set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clocks
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $memory_clocks
 detailed_placement
 check_placement -verbose
 check_macros

@@ -1,4 +1,4 @@
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimate_as_extracted
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -6,5 +6,6 @@ set max_routing_layer M6
 set chain_count 7
 set utilization 0.52
 set clock_skew_limit 30
-set hold_margin 20
-set route_time_limit 2400
+set hold_margin 30
+set memory_hold_uncertainty 45
+set routed_hold_margin 10
