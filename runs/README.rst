@@ -7,17 +7,21 @@ flops, 5% derates and the clock uncertainty in, on ideal clocks and wires
 estimated from the placement. Hold is shown before any hold repair. Area is
 the placed standard-cell area, taps included, without memories or copies.
 Overflow and DRC counts need a routed layout and are empty until then.
+Rows after placement have propagated clocks and hold after repair, and the
+routed rows time the extracted wires.
 
-=========================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
-run                                        commit     level      stage reached       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)
-=========================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
-:doc:`r01 <r01_strip_first_placement>`     fcb0dce    partition  detailed placement  -157.6    -16,308   -8.1                        12,067
-:doc:`r02 <r02_top_first_placement>`       fcb0dce    top        detailed placement  -11.8     -22       -6.5                        3,610
-:doc:`r03 <r03_placement_setup_repair>`    f10b851    partition  detailed placement  -47.6     -903      -8.9                        11,214
-:doc:`r03 <r03_placement_setup_repair>`    f10b851    top        detailed placement  75.6      0         -477.6                      3,649
-:doc:`r04 <r04_committed_rtl>`             6af6a64    partition  detailed placement  -71.5     -3,344    -8.6                        11,213
-:doc:`r04 <r04_committed_rtl>`             6af6a64    top        detailed placement  119.9     0         -477.5                      3,170
-:doc:`r05 <r05_aspect_and_pipelined_rtl>`  8b2e3eb    partition  detailed placement  -61.1     -932      -7.0                        11,227
-:doc:`r05 <r05_aspect_and_pipelined_rtl>`  c475f07    partition  detailed placement  22.0      0         -5.6                        11,110
-:doc:`r05 <r05_aspect_and_pipelined_rtl>`  c475f07    top        detailed placement  52.6      0         -6.8                        3,165
-=========================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
+===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
+run                                              commit     level      stage reached       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)
+===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
+:doc:`r01 <r01_strip_first_placement>`           fcb0dce    partition  detailed placement  -157.6    -16,308   -8.1                        12,067
+:doc:`r02 <r02_top_first_placement>`             fcb0dce    top        detailed placement  -11.8     -22       -6.5                        3,610
+:doc:`r03 <r03_placement_setup_repair>`          f10b851    partition  detailed placement  -47.6     -903      -8.9                        11,214
+:doc:`r03 <r03_placement_setup_repair>`          f10b851    top        detailed placement  75.6      0         -477.6                      3,649
+:doc:`r04 <r04_committed_rtl>`                   6af6a64    partition  detailed placement  -71.5     -3,344    -8.6                        11,213
+:doc:`r04 <r04_committed_rtl>`                   6af6a64    top        detailed placement  119.9     0         -477.5                      3,170
+:doc:`r05 <r05_aspect_and_pipelined_rtl>`        8b2e3eb    partition  detailed placement  -61.1     -932      -7.0                        11,227
+:doc:`r05 <r05_aspect_and_pipelined_rtl>`        c475f07    partition  detailed placement  22.0      0         -5.6                        11,110
+:doc:`r05 <r05_aspect_and_pipelined_rtl>`        c475f07    top        detailed placement  52.6      0         -6.8                        3,165
+:doc:`r06 <r06_strip_clock_tree_and_routing>`    2a94ee6    partition  clock tree          9.9       0         30.0                        11,476
+:doc:`r06 <r06_strip_clock_tree_and_routing>`    2a94ee6    partition  detailed route      8.7       0         19.3       0         0      11,476
+===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
