@@ -38,7 +38,7 @@ STRIP := $(BUILD)/ofe_strip
 TOP := $(BUILD)/ofe_top
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) $(wildcard tools/*.tcl) flow/flow.mk tools/tools.mk
 
-.PHONY: synth-strip gpl-strip place-strip views-strip cts-strip route-strip final-strip synth-top place-top gpl-top check-targets FORCE
+.PHONY: synth-strip gpl-strip place-strip views-strip cts-strip route-strip final-strip views-final-strip synth-top place-top gpl-top check-targets FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs' content changes: the hash file
@@ -127,21 +127,27 @@ place-strip: $(STRIP)/detailed/detailed.odb views-strip
 gpl-top: $(TOP)/global/global.odb
 place-top: $(TOP)/detailed/detailed.odb
 
-# partition views, each corner in a session of its own
-$(STRIP)/views/inputs.sha: $(STRIP)/detailed/detailed.odb FORCE
-	$(call refresh_hash,$(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/common.tcl flow/lib/checks.tcl flow/flow.mk tools/tools.mk constraints/ofe_strip.func.sdc constraints/ofe_strip.ports.sdc,$(SS_LIBS) $(FF_LIBS) $(TT_LIBS))
-$(STRIP)/views/ofe_strip.lef: $(STRIP)/views/inputs.sha
-	@mkdir -p $(@D)/sdc
-	@sed '/set_driving_cell/d' constraints/ofe_strip.func.sdc > $(@D)/sdc/ofe_strip.func.sdc
-	@cp constraints/ofe_strip.ports.sdc $(@D)/sdc/
+# partition views, each corner in a session of its own: folder, database,
+# and the SPEF of a routed database
+define write_views
+	@mkdir -p $(1)/sdc
+	@sed '/set_driving_cell/d' constraints/ofe_strip.func.sdc > $(1)/sdc/ofe_strip.func.sdc
+	@cp constraints/ofe_strip.ports.sdc $(1)/sdc/
 	@echo "views ofe_strip"
 	@for corner in SS FF TT; do \
 		case $$corner in SS) libs="$(SS_LIBS)";; FF) libs="$(FF_LIBS)";; TT) libs="$(TT_LIBS)";; esac; \
-		LEVEL=ofe_strip CORNER=$$corner PREVIOUS=$(STRIP)/detailed/detailed.odb STAGE_DIR=$(@D) \
-		VIEW_SDC=$(@D)/sdc/ofe_strip.func.sdc \
+		LEVEL=ofe_strip CORNER=$$corner PREVIOUS=$(2) STAGE_DIR=$(1) VIEW_SPEF=$(3) \
+		VIEW_SDC=$(1)/sdc/ofe_strip.func.sdc \
 		LEF_FILES="$(CELL_LEFS)" LIB_FILES="$$libs" \
-		$(PNR) flow/lib/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+		$(PNR) flow/lib/views.tcl > $(1)/views_$$corner.log 2>&1 || { tail -20 $(1)/views_$$corner.log; exit 1; }; \
 	done
+endef
+VIEW_INPUTS := flow/lib/views.tcl flow/lib/common.tcl flow/lib/checks.tcl flow/flow.mk tools/tools.mk constraints/ofe_strip.func.sdc constraints/ofe_strip.ports.sdc
+
+$(STRIP)/views/inputs.sha: $(STRIP)/detailed/detailed.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(VIEW_INPUTS),$(SS_LIBS) $(FF_LIBS) $(TT_LIBS))
+$(STRIP)/views/ofe_strip.lef: $(STRIP)/views/inputs.sha
+	$(call write_views,$(@D),$(STRIP)/detailed/detailed.odb,)
 
 views-strip: $(STRIP)/views/ofe_strip.lef
 
@@ -173,6 +179,14 @@ $(STRIP)/final/ofe_strip.odb: $(STRIP)/final/inputs.sha
 cts-strip: $(STRIP)/cts/cts.odb
 route-strip: $(STRIP)/route/route.odb
 final-strip: $(STRIP)/final/ofe_strip.odb
+
+$(STRIP)/final/views/inputs.sha: $(STRIP)/final/ofe_strip.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(STRIP)/final/ofe_strip.spef $(VIEW_INPUTS),$(SS_LIBS) $(FF_LIBS) $(TT_LIBS))
+$(STRIP)/final/views/ofe_strip.lef: $(STRIP)/final/views/inputs.sha
+	$(call write_views,$(@D),$(STRIP)/final/ofe_strip.odb,$(STRIP)/final/ofe_strip.spef)
+
+# views of the routed partition, beside those of the placed one that the top reads
+views-final-strip: $(STRIP)/final/views/ofe_strip.lef
 
 CHECK_LEVELS ?= ofe_strip ofe_top
 CHECK_STAGE ?= detailed
