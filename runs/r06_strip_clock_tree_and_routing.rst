@@ -4,7 +4,9 @@ r06: clock tree and routing of the partition
 The partition now runs past placement. ``make cts-strip`` builds the clock
 tree and repairs setup and hold, ``make route-strip`` routes globally and in
 detail and repairs hold again on extracted wires, and ``make final-strip``
-places fillers and writes the DEF, GDS and SPEF that sign-off reads. Each
+places fillers and writes the DEF, GDS and SPEF that sign-off reads.
+``make views-final-strip`` writes the partition's abstract and timing views
+from that database and its SPEF. Each
 stage keeps its database and DEF, and reruns only when the hash of its
 inputs changes. The placement is that of r05 at c475f07, unchanged, and the
 figures below are from commit 2a94ee6.
@@ -127,7 +129,16 @@ step runs 21 cells deep, and on the worst path the launching register is
 clocked 48 ps later than the capturing one once derates are in, of which
 the reconvergence credit gives back 20 ps.
 
-Not run: the partition's views from the routed database (the top still
-reads those of the placed partition), the typical corner, repair at the
-fast corner, equivalence of the routed netlist, sign-off, and routing of
-the top.
+Views
+-----
+
+The routed views carry the tree. Their clock tree paths run from 248 to
+338 ps at the slow corner and from 138 to 183 ps at the fast corner, where
+the views of the placed partition give 0. The top still reads the placed
+views, so its own tree does not yet allow for that latency.
+
+The global placement gives -36.9 ps and -146 ps as in r05, so the stages
+that CI runs are unchanged.
+
+Not run: the typical corner beyond the views, repair at the fast corner,
+equivalence of the routed netlist, sign-off, and routing of the top.
