@@ -64,10 +64,10 @@ run                 cases            checks
                                      has been presented
 ``axil_reset``      smallest         a register reset in mid-frame, with the
                                      tests listed under resets
-``exchange``        exchange,        a core reset two cycles long in the first
-                    strong_edge      exchange frame, once 977 prior beats have
-                                     been taken; then a strong_edge frame and the
-                                     whole exchange frame
+``exchange``        exchange,        a core reset one cycle long in the first
+                    strong_edge      exchange frame, once 1,600 prior beats
+                                     have been taken; then a strong_edge frame
+                                     and the whole exchange frame
 ``occlusion``,      the case of the  every frame of the case
 ``scatter_word``,   same name
 ``downward``,
@@ -143,11 +143,11 @@ register reset            ``awready``, ``wready``, ``arready``, ``bvalid``
                           again
 ========================  ================================================
 
-The short core reset of the ``exchange`` run is the shortest that the design
-takes whole (see the readings below). It cuts the preload while copy 0 sends a
-burst of entries to copy 1, and the strong_edge frame after it has zero motion
-everywhere, so an exchange entry kept across the reset would win its slot and
-change the posterior.
+The core reset of the ``exchange`` run is one cycle long. It cuts the frame
+while entries and credits cross the links, and the strong_edge frame after it
+has zero motion everywhere, so an exchange entry kept across the reset would
+win its slot and change the posterior. Before the block stretched every core
+reset to four cycles, this run failed from about 1,480 prior beats on.
 
 The first core reset comes once the first posterior beats of a frame have
 been sent, while the pixel stream is still flowing. During the reset the
@@ -196,11 +196,8 @@ The bench takes these readings where the specification leaves a choice.
   on the frame only.
 * A core reset does not clear FRAME_DONE, which is a register, and a register
   reset does not clear FRAME_COUNT, which counts frames since the core reset.
-* The specification sets no shortest core reset. The bench holds ``rst_n``
-  low for at least two ``clk`` cycles. After a one-cycle pulse the exchange
-  relays of the top leave reset before the partitions' links enter it, so an
-  entry or credit sent just before the reset reaches the neighbour after its
-  link has been cleared, and the next frame can differ.
+* A core reset acts for at least four cycles inside the block, so a
+  one-cycle pulse at ``rst_n`` is a full reset.
 * The timing of FRAME_DONE against a W1C write in the same cycle, and the
   exact edge of the frame start against a shadow write, are not checked,
   because the bench cannot see the frame start cycle.
@@ -213,15 +210,15 @@ each level and runs every bench run on each. The control draws pass at both
 levels. The general draw catches 24 of 30 at the top and 24 of 30 in the
 partition, against 26 needed, and the survivors are listed in ``tb/pending``.
 
-The ``exchange`` run catches the partition's mutant that keeps copy 0's
-right send count through a core reset. A reset of three cycles or more
-empties the send buffer without that reset, because the credits are reset at
-once and the count drains one entry a cycle. With two cycles an entry is left
-only when the reset meets the link out of credits with one entry waiting and
-another being pushed, which happens in one cycle of the first exchange frame,
-so the run places its reset there by the count of prior beats. A change in the
-timing of that frame can move the cycle, and the mutant would then survive
-again.
+The partition's mutant that keeps copy 0's right send count through a core
+reset cannot show at a port: a reset of three cycles or more empties the send
+buffer without that reset, because the credits are reset at once and the count
+drains one entry a cycle, and every core reset inside the block lasts four
+cycles.
+
+The bench runs the shift clocks at 100 MHz in every run, so that a copy's
+clock multiplexer that let a shift clock through in functional mode shows at
+the ports.
 
 .. list-table::
    :header-rows: 1

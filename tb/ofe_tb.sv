@@ -59,6 +59,17 @@ module ofe_tb;
     end
   end
 
+  // The tester's shift clocks run at 100 MHz throughout. test_mode is low,
+  // so they must never reach the copies.
+  logic scan_clk = 1'b0;
+
+  initial begin
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
   always @(posedge clk)
     cycle <= cycle + 1;
 
@@ -144,9 +155,9 @@ module ofe_tb;
     .irq(irq),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_clk1(1'b0),
-    .scan_clk2(1'b0),
-    .scan_clk3(1'b0),
+    .scan_clk1(scan_clk),
+    .scan_clk2(scan_clk),
+    .scan_clk3(scan_clk),
     .scan_in(32'h0),
     .scan_out(scan_out)
   );
@@ -1304,10 +1315,10 @@ module ofe_tb;
   endtask
 
   // prior beats taken before the one-cycle core reset of the exchange run;
-  // the reset then meets copy 0's right link out of credits with an entry
-  // waiting and another being pushed, and a reset shorter than the block's
-  // own minimum would leave that entry behind
-  localparam int EXCHANGE_CUT = 977;
+  // from about 1,480 on, entries and credits are crossing the links, and a
+  // reset that reached the relays and the copies' links apart would leave
+  // some of them behind
+  localparam int EXCHANGE_CUT = 1600;
 
   task automatic run_exchange();
     int id;
