@@ -97,6 +97,23 @@ endpoint at the fast corner                       slack   cause
 Fourteen of the 17 endpoints are scan inputs of this kind and three are
 write data of the same line-buffer memory.
 
+Two wider margins were tried through the detailed route and judged at the
+fast corner. Neither closes it at a price worth paying, so the flow keeps
+30 ps and 45 ps.
+
+=====================  =================  ============  ==============  ================
+hold margin (ps)       memory hold        hold buffers  slow setup      fast hold (ps)
+                       uncertainty (ps)                 (ps)
+=====================  =================  ============  ==============  ================
+30                     45                 1,695         +8.7            -4.3, TNS -31.8
+33                     52                 2,177         +7.3            -2.0, TNS -6.5
+36                     45                 2,638         +9.3            -1.5, TNS -3.5
+=====================  =================  ============  ==============  ================
+
+At 33 ps the five endpoints left are all scan inputs, and at 36 ps the four
+left are all write data of ``u_linebuf.u_mem1``. A delay on the short scan
+hops alone would be cheaper than a margin on every path.
+
 Extraction
 ----------
 
