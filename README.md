@@ -10,9 +10,9 @@ block is hierarchical: the top `ofe_top` holds four copies `u_strip0` to
 
 ![placed strip partition](doc/images/ofe_strip_placed.png)
 
-The design is **not signed off**. Both levels are placed and meet setup at
-placement; no clock tree is built and no level is routed yet, so no full
-sign-off run has been made. The specification is in `doc/`
+The design is **not signed off**. The partition is routed to GDS and meets
+setup and hold at the slow corner; the top is placed and meets setup at
+placement, but has no clock tree or routing yet. The specification is in `doc/`
 (start with `doc/plan.rst`), the runs in `runs/`, and the open items in
 `signoff/pending` and `tb/pending`.
 
@@ -23,8 +23,10 @@ recorded in `runs/README.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, partition | 943 ps, WNS >= 0 | +22.0 ps after placement and setup repair (not routed) | r05, c475f07 |
-| core clock at SS, top | 943 ps, WNS >= 0 | +52.6 ps after placement and setup repair (not routed) | r05, c475f07 |
+| core clock at SS, partition | 943 ps, WNS >= 0 | +8.7 ps routed, on extracted wires (+22.0 ps at placement) | r06, 2a94ee6 |
+| hold, partition | >= 0 at SS and FF | +19.3 ps at SS; -4.3 ps at FF on 17 endpoints (scan inputs, one memory's write data) | r06, 2a94ee6 |
+| routing, partition | no overflow, no violations | 0 overflow, 0 router violations, to M6 | r06, 2a94ee6 |
+| core clock at SS, top | 943 ps, WNS >= 0 | +52.6 ps after placement and setup repair (not routed, ideal clocks) | r05, c475f07 |
 | sustained throughput | >= 3.2 pixels/cycle | 3.631 (1080-row frames back to back, from measured row time and frame overhead) | bench workload, 3843beb |
 | bench, 12 runs bit-exact against the model | all pass | 12 of 12 | signoff bench, 3843beb |
 | coverage, lines and branches | >= 90% | 99.3% and 98.4% (top) | signoff coverage, 0135640 |
@@ -39,7 +41,7 @@ recorded in `runs/README.rst`.
 | die | first estimate 550 x 310 um | 670.5 x 361.3 um | r05, c475f07 |
 | scan chains | 7 a copy, 4 at top, within 10% | balanced (see scan flush) | r05, c475f07 |
 | protocol models | no error | exchange, ring and ring pipeline pass | `make model`, 0a2c87d |
-| hold, shift hold, IR drop, DRC, LVS | sign-off | not run yet (no clock tree or routing) | |
+| top clock tree and routing, shift hold, IR drop, DRC, LVS, full sign-off | sign-off | not run yet | |
 
 ## Closed and open
 
@@ -49,7 +51,8 @@ memories), the self-checking testbench (12 runs, bit-exact, 3.63 pixels per
 cycle), constraints for the three modes at both levels, and the flow through
 detailed placement at both levels on the designed floorplans, with setup met
 at placement, scan stitched and every floorplan and scan target held by
-`scripts/check_targets.tcl`. The partition's netlist after global placement
+`scripts/check_targets.tcl`; the partition continues through clock tree,
+routing and GDS. The partition's netlist after global placement
 is proved equal to its RTL. Both early sign-off runs pass.
 
 Open:
@@ -57,8 +60,9 @@ Open:
 - Mutants: 24 of 30 at the top and 23 of 30 in the partition, against 26;
   the survivors and their reasons are in `tb/pending` and
   `doc/testbench.rst`.
-- Clock trees, routing, GDS, hold, IR drop, DRC, LVS and the full sign-off
-  runs of both levels in both IR variants; flat timing across the hierarchy.
+- The top's clock tree, routing and GDS; hold at the fast corner in the
+  partition (-4.3 ps); IR drop, DRC, LVS and the full sign-off runs of both
+  levels in both IR variants; flat timing across the hierarchy.
 - The partition is 58,632 cells after synthesis against the plan's estimate
   of 27,000 (and the limits' planned 54,000); the arithmetic of the solve and
   the Kalman update alone is about 16,000 cells (`doc/solve.rst`).
@@ -75,6 +79,8 @@ says which tool runs each step.
 |---|---|
 | `make test` | the CI run: model self-test, bench on both levels, the partition through global placement, equivalence, early sign-off of both levels, target check |
 | `make place-strip`, `make place-top` | the layout flow of each level through detailed placement |
+| `make cts-strip`, `make route-strip`, `make final-strip` | the partition through clock tree, routing, fillers and GDS |
+| `make xreset`, `make scan-flush` | the four-state reset simulation and the scan flush of both placed netlists |
 | `make model` | the protocol models (outside CI, installs the model checker) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make units` | the unit benches of the partition's and the top's units |
