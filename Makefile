@@ -28,8 +28,14 @@ units:
 bench:
 	signoff run signoff/ofe_top.toml --only lock,design,bench --out build/signoff/bench-top
 
-signoff: place-strip place-top
-	signoff run signoff/ofe_strip.toml
-	signoff run signoff/ofe_strip.toml -D ir=shift --out build/signoff/ofe_strip-shift
-	signoff run signoff/ofe_top.toml
-	signoff run signoff/ofe_top.toml -D ir=shift --out build/signoff/ofe_top-shift
+# Every level as far as the flow reaches, then sign-off and the project's own
+# scripts. The top has no routed database yet, so its runs fail until it has.
+signoff: final-strip views-final-strip place-top
+	@status=0; \
+	signoff run signoff/ofe_strip.toml || status=1; \
+	signoff run signoff/ofe_strip.toml -D ir=shift --out build/signoff/ofe_strip-shift || status=1; \
+	signoff run signoff/ofe_top.toml || status=1; \
+	signoff run signoff/ofe_top.toml -D ir=shift --out build/signoff/ofe_top-shift || status=1; \
+	$(MAKE) xreset || status=1; \
+	$(MAKE) scan-flush || status=1; \
+	exit $$status
