@@ -22,6 +22,16 @@ name = ["pix_*", "prior_*", "post_*", "xl_*", "xr_*", "cfg_*", "stat_*", "strip_
 input_ns = [0.0, 0.566]
 output_ns = [0.0, 0.566]
 
+[[allow]]
+what = "unread_input"
+names = ["pix_eol", "prior_sof", "prior_eol"]
+reason = "the partition counts rows and walks by the frame height register, so the row and walk markers of the plan's port list carry nothing it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["xl_rx_data[40]", "xl_rx_data[41]", "xr_rx_data[40]", "xr_rx_data[41]"]
+reason = "a neighbour's entry lies within 8 blocks of the shared boundary, so the receiver takes its window block from the low 8 bits of the destination column"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ofe_strip.func.sdc"]
