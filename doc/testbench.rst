@@ -207,7 +207,7 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic for
 each level and runs every bench run on each. The control draws pass at both
-levels. The general draw catches 24 of 30 at the top and 24 of 30 in the
+levels. The general draw catches 25 of 30 at the top and 23 of 30 in the
 partition, against 26 needed, and the survivors are listed in ``tb/pending``.
 
 The partition's mutant that keeps copy 0's right send count through a core
@@ -217,8 +217,8 @@ drains one entry a cycle, and every core reset inside the block lasts four
 cycles.
 
 The bench runs the shift clocks at 100 MHz in every run, so that a copy's
-clock multiplexer that let a shift clock through in functional mode shows at
-the ports.
+clock multiplexer that lets a shift clock through in functional mode shows at
+the ports; the top's mutant of that kind is caught so.
 
 .. list-table::
    :header-rows: 1
@@ -242,15 +242,15 @@ the ports.
    * - top
      - ``ofe_entry_pool.v:147``, age bit of copy 2's left pool
      - needs slot 0 reused while three older entries of one memory wait, with distinct blocks inside the used margin; no case reaches it
-   * - top
-     - ``ofe_clock_mux.v:16``, ``select_test`` inverted at the AO22 cell of copy 1's clock multiplexer
-     - not analysed yet
    * - partition
      - ``ofe_sf_pack.v:18``, underflow test of Sxy * Sxy
      - the product Sxy * Sxy of integer sums never comes near the underflow exponent
    * - partition
      - ``ofe_sf_add.v:63``, hidden bit of the smaller operand in p + r
      - both operands of p + r are nonzero whenever the sum is used
+   * - partition
+     - ``ofe_xlink.v:61``, send-count reset of copy 0's right link
+     - every core reset lasts four cycles inside the block, and three already empty the send buffer
    * - partition
      - ``ofe_reduce.v:163``, ``in_last`` of the frame-done pulse
      - reaches only ``stat_frame_done``, which the top does not connect

@@ -30,7 +30,7 @@ recorded in `runs/README.rst`.
 | sustained throughput | >= 3.2 pixels/cycle | 3.631 (1080-row frames back to back, from measured row time and frame overhead) | bench workload, 3843beb |
 | bench, 12 runs bit-exact against the model | all pass | 12 of 12 | signoff bench, 3843beb |
 | coverage, lines and branches | >= 90% | 99.3% and 98.4% (top) | signoff coverage, 0135640 |
-| mutants, all and control | 26 of 30, 14 of 20 | top 24 of 30, partition 23 of 30; control passes at both | CI run of c475f07 |
+| mutants, all and control | 26 of 30, 14 of 20 | top 25 of 30, partition 23 of 30; control passes at both | CI run of 85c4dde |
 | four-state reset simulation | no unknown control output | 0 unknown samples | `make xreset`, 3843beb |
 | scan flush, every chain | exact length and parity | 7 chains of 2,541 to 2,542 flops; 4 top chains of 1,134 and 28 copy chains through head and tail flops | `make scan-flush`, 417df77 |
 | partition cells | 27,000 planned, 54,000 limit | 58,632 (queue depth 8) | r05, c475f07 |
@@ -57,7 +57,7 @@ is proved equal to its RTL. Both early sign-off runs pass.
 
 Open:
 
-- Mutants: 24 of 30 at the top and 23 of 30 in the partition, against 26;
+- Mutants: 25 of 30 at the top and 23 of 30 in the partition, against 26;
   the survivors and their reasons are in `tb/pending` and
   `doc/testbench.rst`.
 - The top's clock tree, routing and GDS; hold at the fast corner in the
