@@ -208,7 +208,7 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 more in control logic for
 each level and runs every bench run on each. The control draws pass at both
 levels. The general draw catches 25 of 30 at the top and 23 of 30 in the
-partition, against 26 needed, and the survivors are listed in ``tb/pending``.
+partition, against 26 needed, and the survivors are listed in ``signoff/pending``.
 
 The partition's mutant that keeps copy 0's right send count through a core
 reset cannot show at a port: a reset of three cycles or more empties the send

@@ -24,4 +24,5 @@ run                                              commit     level      stage rea
 :doc:`r05 <r05_aspect_and_pipelined_rtl>`        c475f07    top        detailed placement  52.6      0         -6.8                        3,165
 :doc:`r06 <r06_strip_clock_tree_and_routing>`    2a94ee6    partition  clock tree          9.9       0         30.0                        11,476
 :doc:`r06 <r06_strip_clock_tree_and_routing>`    2a94ee6    partition  detailed route      8.7       0         19.3       0         0      11,476
+:doc:`r07 <r07_strip_first_signoff>`             85c4dde    partition  sign-off (part)     13.7      0         -6.5 FF    0         0      11,476
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========

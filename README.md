@@ -14,7 +14,7 @@ The design is **not signed off**. The partition is routed to GDS and meets
 setup and hold at the slow corner; the top is placed and meets setup at
 placement, but has no clock tree or routing yet. The specification is in `doc/`
 (start with `doc/plan.rst`), the runs in `runs/`, and the open items in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`.
 
 ## Targets and results
 
@@ -26,6 +26,7 @@ recorded in `runs/README.rst`.
 | core clock at SS, partition | 943 ps, WNS >= 0 | +8.7 ps routed, on extracted wires (+22.0 ps at placement) | r06, 2a94ee6 |
 | hold, partition | >= 0 at SS and FF | +19.3 ps at SS; -4.3 ps at FF on 17 endpoints (scan inputs, one memory's write data) | r06, 2a94ee6 |
 | routing, partition | no overflow, no violations | 0 overflow, 0 router violations, to M6 | r06, 2a94ee6 |
+| first sign-off run, partition (cut short) | SIGNOFF PASS | lvs, equiv, rtl, placement, grid, macros, crossings, bench, coverage, parasitics, corners, power and routing pass; hold at FF -6.5 ps (62 endpoints) and 133 unbuffered ports fail; drc, ir, gatesim and the rest unfinished | r07, 85c4dde |
 | core clock at SS, top | 943 ps, WNS >= 0 | +52.6 ps after placement and setup repair (not routed, ideal clocks) | r05, c475f07 |
 | sustained throughput | >= 3.2 pixels/cycle | 3.631 (1080-row frames back to back, from measured row time and frame overhead) | bench workload, 3843beb |
 | bench, 12 runs bit-exact against the model | all pass | 12 of 12 | signoff bench, 3843beb |
@@ -58,7 +59,7 @@ is proved equal to its RTL. Both early sign-off runs pass.
 Open:
 
 - Mutants: 25 of 30 at the top and 23 of 30 in the partition, against 26;
-  the survivors and their reasons are in `tb/pending` and
+  the survivors and their reasons are in `signoff/pending` and
   `doc/testbench.rst`.
 - The top's clock tree, routing and GDS; hold at the fast corner in the
   partition (-4.3 ps); IR drop, DRC, LVS and the full sign-off runs of both
