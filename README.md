@@ -61,9 +61,10 @@ Open:
 - Mutants: 25 of 30 at the top and 23 of 30 in the partition, against 26;
   the survivors and their reasons are in `signoff/pending` and
   `doc/testbench.rst`.
-- The top's clock tree, routing and GDS; hold at the fast corner in the
-  partition (-4.3 ps); IR drop, DRC, LVS and the full sign-off runs of both
-  levels in both IR variants; flat timing across the hierarchy.
+- The top's clock tree, routing and GDS. In the partition, hold at the fast
+  corner (-6.5 ps on 62 endpoints in sign-off) and buffers at 133 ports
+  (r07). DRC, IR drop, gate-level simulation and complete sign-off runs of
+  both levels in both IR variants; flat timing across the hierarchy.
 - The partition is 58,632 cells after synthesis against the plan's estimate
   of 27,000 (and the limits' planned 54,000); the arithmetic of the solve and
   the Kalman update alone is about 16,000 cells (`doc/solve.rst`).
