@@ -4,6 +4,7 @@ export TMPDIR := /tmp
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include scripts/reports.mk
 
 .PHONY: test install model cases units bench signoff
 

@@ -113,11 +113,13 @@ $(BUILD)/$(1)/detailed/detailed.odb: $(BUILD)/$(1)/detailed/inputs.sha
 	$$(call run_stage,$(1),detailed,place,$(BUILD)/$(1)/global/global.odb)
 endef
 
-# The top reads each copy as the abstract and timing views of the placed
-# partition.
-EXTRA_LEFS_ofe_top := $(STRIP)/views/ofe_strip.lef
-EXTRA_LIBS_ofe_top := $(STRIP)/views/ofe_strip_SS.lib
-EXTRA_DEPS_ofe_top := $(STRIP)/views/ofe_strip.lef
+# The top reads each copy as the abstract and timing views of the routed
+# partition, and merges its layout.
+STRIP_VIEWS ?= $(STRIP)/final/views
+STRIP_GDS ?= $(STRIP)/final/ofe_strip.gds
+EXTRA_LEFS_ofe_top := $(STRIP_VIEWS)/ofe_strip.lef
+EXTRA_LIBS_ofe_top := $(STRIP_VIEWS)/ofe_strip_SS.lib
+EXTRA_DEPS_ofe_top := $(STRIP_VIEWS)/ofe_strip.lef
 
 $(eval $(call layout_stages,ofe_strip))
 $(eval $(call layout_stages,ofe_top))
@@ -194,7 +196,9 @@ check-targets:
 	@status=0; for level in $(CHECK_LEVELS); do \
 		mkdir -p $(BUILD)/$$level; \
 		LEVEL=$$level DEF=$(BUILD)/$$level/$(CHECK_STAGE)/$(CHECK_STAGE).def \
-		LEF_FILES="$(CELL_LEFS) $(wildcard $(STRIP)/views/ofe_strip.lef)" \
+		LEF_FILES="$(CELL_LEFS) $(wildcard $(STRIP_VIEWS)/ofe_strip.lef)" \
 		openroad -exit -no_init scripts/check_targets.tcl > $(BUILD)/$$level/check_targets.log 2>&1 || status=1; \
 		grep '^PASS\|^FAIL\|^OPEN\|^NOTE\|^check_targets\|rror' $(BUILD)/$$level/check_targets.log; \
 	done; exit $$status
+
+include flow/top.mk

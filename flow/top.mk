@@ -1,0 +1,1 @@
+# clock tree, routing and layout of the top

@@ -1,0 +1,1 @@
+# timing across the hierarchy and the figures that sign-off does not measure
