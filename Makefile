@@ -6,7 +6,7 @@ include tools/sim.mk
 include flow/flow.mk
 include scripts/reports.mk
 
-.PHONY: test install model cases units bench signoff
+.PHONY: test install model cases units bench signoff strip-sources
 
 # the command that CI runs
 test: install
@@ -28,6 +28,13 @@ units:
 
 bench:
 	signoff run signoff/ofe_top.toml --only lock,design,bench --out build/signoff/bench-top
+
+# The partition's IR feed points, where the top's M7 straps land on its M6
+# pins; the output is committed and read by signoff/ofe_strip.toml.
+strip-sources: $(TOP)/pdn/pdn.odb
+	TOP_DEF=$(TOP)/pdn/pdn.def OUT=signoff/ofe_strip.sources.toml \
+	LEF_FILES="$(CELL_LEFS) $(STRIP_VIEWS)/ofe_strip.lef" \
+	openroad -exit -no_init scripts/strip_sources.tcl
 
 # Every level as far as the flow reaches, then sign-off and the project's own
 # scripts. The top has no routed database yet, so its runs fail until it has.
