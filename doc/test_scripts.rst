@@ -71,10 +71,11 @@ Left out
 Scan flush
 ----------
 
-``tests/scan/prepare.sh`` copies the placed, stitched netlist of the partition
-(``build/ofe_strip/detailed/detailed.v``) or of the top
-(``build/ofe_top/detailed/detailed.v``) into the run folder, since the layout
-flow may rewrite it during a run. ``tests/scan/chains.py`` then traces the
+``tests/scan/prepare.sh`` copies the routed netlist of the partition
+(``build/ofe_strip/final/ofe_strip.v``) or of the top
+(``build/ofe_top/final/ofe_top.v``) into the run folder, since the layout
+flow may rewrite it during a run. ``STRIP_NETLIST`` and ``TOP_NETLIST`` name
+other netlists, such as those of a placed database. ``tests/scan/chains.py`` then traces the
 chains in that copy, and ``tests/scan/flush_tb.sv`` shifts through them in the
 four-state simulator.
 

@@ -7,8 +7,8 @@ out=${2:-build/scan/$level}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-strip_netlist=build/ofe_strip/detailed/detailed.v
-top_netlist=build/ofe_top/detailed/detailed.v
+strip_netlist=${STRIP_NETLIST:-build/ofe_strip/final/ofe_strip.v}
+top_netlist=${TOP_NETLIST:-build/ofe_top/final/ofe_top.v}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 
 rm -rf "$out"
@@ -17,14 +17,14 @@ mkdir -p "$out"
 # the layout flow may rewrite a netlist at any time, so trace and simulate one copy
 case $level in
   strip)
-    [ -s "$strip_netlist" ] || { echo "FLUSH FAIL: $strip_netlist is missing (make place-strip)"; exit 1; }
+    [ -s "$strip_netlist" ] || { echo "FLUSH FAIL: $strip_netlist is missing (make final-strip)"; exit 1; }
     cp "$strip_netlist" "$out/netlist.v"
     python3 tests/scan/chains.py "$out/netlist.v" "$out" | tee "$out/chains.txt"
     sources=("$out/netlist.v")
     ;;
   top)
-    [ -s "$strip_netlist" ] || { echo "FLUSH FAIL: $strip_netlist is missing (make place-strip)"; exit 1; }
-    [ -s "$top_netlist" ] || { echo "FLUSH FAIL: $top_netlist is missing (make place-top)"; exit 1; }
+    [ -s "$strip_netlist" ] || { echo "FLUSH FAIL: $strip_netlist is missing (make final-strip)"; exit 1; }
+    [ -s "$top_netlist" ] || { echo "FLUSH FAIL: $top_netlist is missing (make final-top)"; exit 1; }
     cp "$strip_netlist" "$out/copy.v"
     cp "$top_netlist" "$out/netlist.v"
     python3 tests/scan/chains.py "$out/netlist.v" "$out" --copy-netlist "$out/copy.v" | tee "$out/chains.txt"

@@ -82,7 +82,7 @@ says which tool runs each step.
 | `make test` | the CI run: model self-test, bench on both levels, the partition through global placement, equivalence, early sign-off of both levels, target check |
 | `make place-strip`, `make place-top` | the layout flow of each level through detailed placement |
 | `make cts-strip`, `make route-strip`, `make final-strip` | the partition through clock tree, routing, fillers and GDS |
-| `make xreset`, `make scan-flush` | the four-state reset simulation and the scan flush of both placed netlists |
+| `make xreset`, `make scan-flush` | the four-state reset simulation and the scan flush of both routed netlists |
 | `make model` | the protocol models (outside CI, installs the model checker) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make units` | the unit benches of the partition's and the top's units |
