@@ -6,7 +6,7 @@ include tools/sim.mk
 include flow/flow.mk
 include scripts/reports.mk
 
-.PHONY: test install model cases units bench signoff strip-sources
+.PHONY: test install model cases units bench signoff strip-sources top-sources
 
 # the command that CI runs
 test: install
@@ -35,6 +35,13 @@ strip-sources: $(TOP)/pdn/pdn.odb
 	TOP_DEF=$(TOP)/pdn/pdn.def OUT=signoff/ofe_strip.sources.toml \
 	LEF_FILES="$(CELL_LEFS) $(STRIP_VIEWS)/ofe_strip.lef" \
 	openroad -exit -no_init scripts/strip_sources.tcl
+
+# The top's IR feed points at its bumps, likewise committed and read by
+# signoff/ofe_top.toml.
+top-sources: $(TOP)/pdn/pdn.odb
+	TOP_DEF=$(TOP)/pdn/pdn.def OUT=signoff/ofe_top.sources.toml \
+	LEF_FILES="$(CELL_LEFS) $(STRIP_VIEWS)/ofe_strip.lef" \
+	openroad -exit -no_init scripts/top_sources.tcl
 
 # Every level as far as the flow reaches, then sign-off and the project's own
 # scripts. The top has no routed database yet, so its runs fail until it has.
