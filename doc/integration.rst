@@ -55,3 +55,12 @@ with the two rails alternating. M8 and M9 carry power only. The block's IR
 budget (2.0% of 0.63 V in functional mode and 2.5% in shift at the top,
 0.4% and 0.5% in each copy) assumes those bumps; a coarser bump grid needs a
 new IR run.
+
+The IR runs take the first bump 25 um from the block's lower left corner,
+with VDD where the column and row numbers sum to an even number, and each
+bump as a 16 um square pad that lands on every M9 strap of its rail beneath
+it (``scripts/top_sources.tcl``). A copy's run is fed at the vias where the
+top's M7 straps land on its M6 pins, taken from the copy with the fewest
+(``scripts/strip_sources.tcl``). Both write their points into ``signoff/``,
+and ``make top-sources strip-sources`` writes them again after a change to
+either power grid.
