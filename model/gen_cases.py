@@ -7,7 +7,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ofe_model import Config, global_view, pack, pipeline, run_frame, scatter, stream, unpack  # noqa: E402
+from ofe_model import Config, global_view, pack, pipeline, run_frame, scatter, sf, stream, unpack  # noqa: E402
 from ofe_model.blocks import BLOCK_COLUMNS, EMPTY_CODE, WIDTH  # noqa: E402
 from ofe_model.scene import Disc, Motion, Scene, random_texture, workload_scene  # noqa: E402
 
@@ -342,6 +342,40 @@ def small():
     return case
 
 
+def stripes():
+    height = 16
+    rows = height // 2
+    cfg = Config(frame_height=height, det_threshold=0x1F800, meas_noise=0x21000, process_noise=0x23800,
+                 hole_var=0xC0)
+    case = Case("stripes", cfg, 110)
+    rng = np.random.default_rng(10)
+
+    # vertical stripes moved one pixel right under strong noise leave v ill-conditioned
+    x = np.arange(WIDTH)[None, :]
+    pattern = np.where((x // 3) % 2 == 0, 40, 210) + rng.integers(-6, 7, (height, WIDTH))
+    current = np.clip(pattern, 0, 255)
+    previous = np.clip(np.roll(pattern, 1, axis=1) + rng.integers(-40, 41, (height, WIDTH)), 0, 255)
+    u = rng.integers(-64, 64, (rows, BLOCK_COLUMNS))
+    v = rng.choice([-384, -200, -64, 0, 64, 200, 384], (rows, BLOCK_COLUMNS))
+    prior = pack(u, v, rng.integers(60, 140, (rows, BLOCK_COLUMNS)))
+    prior[rng.random((rows, BLOCK_COLUMNS)) < 0.1] = pack(0, 0, EMPTY_CODE)
+    case.frame(current, previous, prior)
+
+    units, _ = global_view(current, previous, prior, cfg)
+    p = sf.add(sf.var(units["cp"]), np.int64(cfg.process_noise))
+    k = sf.div(p, sf.add(p, units["r"]))
+    total = units["vp"] + sf.to_int(sf.scale(sf.mul(k, units["dv"]), 6))
+    wide = units["reliable"] & (sf.to_float(units["r"]) >= 2.0)
+    for copy in range(4):
+        own = slice(16 + 480 * copy, 496 + 480 * copy)
+        low = int(np.sum(units["reliable"][:, own] & (total[:, own] < -2048)))
+        high = int(np.sum(units["reliable"][:, own] & (total[:, own] > 2047)))
+        noisy = int(np.sum(wide[:, own]))
+        case.notes.append(f"copy {copy}: v sums below -2048 {low}, above 2047 {high}, r of 2 or more {noisy}")
+        require(case, low > 20 and high > 20 and noisy > 200, f"copy {copy} saturates too rarely")
+    return case
+
+
 CASES = {
     "workload": workload,
     "occlusion": occlusion,
@@ -352,6 +386,7 @@ CASES = {
     "strong_edge": strong_edge,
     "vinteger": vinteger,
     "small": small,
+    "stripes": stripes,
 }
 
 

@@ -332,9 +332,10 @@ module ofe_tb;
     $display("case %s: %0d frames of height %0d", name, frames, height);
   endtask
 
-  // the case with the fewest rows, and one whose registers differ from it
-  string case_menu [9] = '{"small", "edges", "occlusion", "scatter_word", "vinteger",
-                           "strong_edge", "exchange", "downward", "workload"};
+  // the case with the fewest rows, and the one whose registers differ from it in
+  // the most fields, the smaller of two that tie
+  string case_menu [10] = '{"small", "stripes", "edges", "occlusion", "scatter_word", "vinteger",
+                            "strong_edge", "exchange", "downward", "workload"};
 
   task automatic pick_cases(output string first, output string second);
     int frames;
@@ -342,6 +343,7 @@ module ofe_tb;
     int best_rows;
     logic [31:0] first_cfg [6];
     int second_rows;
+    int second_fields;
     first = "";
     second = "";
     best_rows = 1 << 30;
@@ -359,15 +361,17 @@ module ofe_tb;
       finish_run();
     end
     second_rows = 1 << 30;
+    second_fields = 0;
     foreach (case_menu[i]) begin
       read_cfg(case_menu[i], frames, height);
-      if (frames > 0 && case_menu[i] != first && height < second_rows) begin
-        bit differs;
-        differs = 0;
+      if (frames > 0 && case_menu[i] != first) begin
+        int fields;
+        fields = 0;
         for (int j = 1; j < 6; j++)
           if (cfg_words[j] != first_cfg[j])
-            differs = 1;
-        if (differs) begin
+            fields++;
+        if (fields > second_fields || fields > 0 && fields == second_fields && height < second_rows) begin
+          second_fields = fields;
           second_rows = height;
           second = case_menu[i];
         end
