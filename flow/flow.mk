@@ -49,14 +49,15 @@ define refresh_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# one layout stage: level, stage, script, previous database
+# one layout stage: level, stage, script, previous database, and the fast
+# corner's libraries for a stage that times both corners
 define run_stage
 	@mkdir -p $(@D)
 	@echo "$(2) $(1)"
 	@LEVEL=$(1) STAGE=$(2) SCRIPT=$(3) PREVIOUS=$(4) STAGE_DIR=$(@D) \
 	NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	LEF_FILES="$(CELL_LEFS) $(EXTRA_LEFS_$(1))" LIB_FILES="$(SS_LIBS) $(EXTRA_LIBS_$(1))" \
-	DONT_USE="$(DONT_USE)" \
+	FAST_LIB_FILES="$(5)" DONT_USE="$(DONT_USE)" \
 	$(PNR) flow/lib/run.tcl > $(@D)/$(2).log 2>&1 || { tail -20 $(@D)/$(2).log; exit 1; }
 	@grep -h '^floorplan:\|^scan:' $(@D)/$(2).log || true
 	@cat $(@D)/$(2).summary.rpt 2>/dev/null || true
@@ -153,30 +154,31 @@ $(STRIP)/views/ofe_strip.lef: $(STRIP)/views/inputs.sha
 
 views-strip: $(STRIP)/views/ofe_strip.lef
 
-# clock tree, global and detailed routing of the partition
+# clock tree, global and detailed routing of the partition, timed and
+# repaired at the slow and the fast corner
 ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/ofe_strip/setup.tcl $(wildcard constraints/ofe_strip.*)
-ROUTE_CONTENT := $(CELL_LEFS) $(SS_LIBS) $(DONT_USE) $(PLATFORM_DIR)/rcx_patterns.rules
+ROUTE_CONTENT := $(CELL_LEFS) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(STRIP)/cts/inputs.sha: $(STRIP)/detailed/detailed.odb FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(ROUTE_INPUTS) flow/ofe_strip/cts.tcl,$(ROUTE_CONTENT))
 $(STRIP)/cts/cts.odb: $(STRIP)/cts/inputs.sha
-	$(call run_stage,ofe_strip,cts,cts,$(STRIP)/detailed/detailed.odb)
+	$(call run_stage,ofe_strip,cts,cts,$(STRIP)/detailed/detailed.odb,$(FF_LIBS))
 
 $(STRIP)/grt/inputs.sha: $(STRIP)/cts/cts.odb FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(ROUTE_INPUTS) flow/ofe_strip/grt.tcl,$(ROUTE_CONTENT))
 $(STRIP)/grt/grt.odb: $(STRIP)/grt/inputs.sha
-	$(call run_stage,ofe_strip,grt,grt,$(STRIP)/cts/cts.odb)
+	$(call run_stage,ofe_strip,grt,grt,$(STRIP)/cts/cts.odb,$(FF_LIBS))
 
 $(STRIP)/route/inputs.sha: $(STRIP)/grt/grt.odb FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(ROUTE_INPUTS) flow/ofe_strip/route.tcl,$(ROUTE_CONTENT))
 $(STRIP)/route/route.odb: $(STRIP)/route/inputs.sha
-	$(call run_stage,ofe_strip,route,route,$(STRIP)/grt/grt.odb)
+	$(call run_stage,ofe_strip,route,route,$(STRIP)/grt/grt.odb,$(FF_LIBS))
 
 # fillers, the layout and the parasitics of the routed partition
 $(STRIP)/final/inputs.sha: $(STRIP)/route/route.odb FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(ROUTE_INPUTS) flow/ofe_strip/final.tcl,$(ROUTE_CONTENT) $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds))
 $(STRIP)/final/ofe_strip.odb: $(STRIP)/final/inputs.sha
-	$(call run_stage,ofe_strip,final,final,$(STRIP)/route/route.odb)
+	$(call run_stage,ofe_strip,final,final,$(STRIP)/route/route.odb,$(FF_LIBS))
 
 cts-strip: $(STRIP)/cts/cts.odb
 route-strip: $(STRIP)/route/route.odb

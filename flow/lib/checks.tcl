@@ -115,3 +115,41 @@ proc check_power {args} {
         check_power_grid -net $net {*}$args
     }
 }
+
+# Every port but the clocks meets exactly one cell pin, that of its buffer.
+# An input that nothing reads keeps no buffer, since one would drive nothing.
+proc check_port_buffers {} {
+    set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+    set clocks {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $data_inputs} {
+            lappend clocks [get_full_name $port]
+        }
+    }
+    set unread {}
+    set faults 0
+    foreach port [[block] getBTerms] {
+        set name [$port getName]
+        set net [$port getNet]
+        if {$name in $clocks || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pins [$net getITerms]
+        if {[llength $pins] == 0 && [$port getIoType] eq "INPUT"} {
+            lappend unread $name
+            continue
+        }
+        set master ""
+        if {[llength $pins] == 1} {
+            set master [[[lindex $pins 0] getInst] getMaster]
+        }
+        if {$master eq "" || ![string match BUF* [$master getName]] || [llength [$net getBTerms]] != 1} {
+            if {$faults < 20} {
+                puts "ports: $name meets [llength $pins] cell pins[expr {$master eq "" ? "" : " ([$master getName])"}]"
+            }
+            incr faults
+        }
+    }
+    if {$faults > 0} {
+        error "$faults ports do not meet exactly one buffer"
+    }
+    puts "ports: each port meets one buffer, but [join $clocks {, }] and [llength $unread] unread inputs"
+}

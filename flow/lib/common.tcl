@@ -1,9 +1,40 @@
+# A stage given the fast libraries times the slow and the fast corner
+# together, and repairs both.
 proc read_libraries {} {
+    set fast_libraries {}
+    if {[info exists ::env(FAST_LIB_FILES)]} {
+        set fast_libraries $::env(FAST_LIB_FILES)
+    }
+    if {[llength $fast_libraries] > 0} {
+        set ::timing_corners {SS FF}
+        define_corners {*}$::timing_corners
+    }
     foreach lef $::env(LEF_FILES) {
         read_lef $lef
     }
-    foreach lib $::env(LIB_FILES) {
-        read_liberty $lib
+    if {[info exists ::timing_corners]} {
+        foreach lib $::env(LIB_FILES) {
+            read_liberty -corner SS $lib
+        }
+        foreach lib $fast_libraries {
+            read_liberty -corner FF $lib
+        }
+    } else {
+        foreach lib $::env(LIB_FILES) {
+            read_liberty $lib
+        }
+    }
+}
+
+# Each corner reads the file for itself: one read for all of them can leave
+# the fast corner's hold a few ps off.
+proc read_parasitics {file} {
+    if {![info exists ::timing_corners]} {
+        read_spef $file
+        return
+    }
+    foreach corner $::timing_corners {
+        read_spef -corner $corner $file
     }
 }
 
@@ -88,6 +119,17 @@ proc write_timing_reports {name} {
     report_worst_slack -min -digits 1 >> $folder/$name.summary.rpt
     report_tns -min -digits 1 >> $folder/$name.summary.rpt
     report_design_area >> $folder/$name.summary.rpt
+    if {[info exists ::timing_corners]} {
+        foreach corner $::timing_corners {
+            report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > $folder/$name.hold_$corner.rpt
+            foreach {check delay} {setup max hold min} {
+                set summary [open $folder/$name.summary.rpt a]
+                puts $summary "$check at $corner"
+                close $summary
+                report_checks -path_delay $delay -scenes $corner -format slack_only -digits 1 >> $folder/$name.summary.rpt
+            }
+        }
+    }
 }
 
 # clock nets reached from a root net through buffers alone, so not behind a gate

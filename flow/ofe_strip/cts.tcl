@@ -32,18 +32,16 @@ check_constraints
 estimate_parasitics -placement
 write_timing_reports tree
 
-# The memory has one view for all corners, so its hold time stays while the
-# registers that feed it speed up at the fast corner. Its pins get that much
-# more hold margin while hold is repaired here.
-set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
-set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clocks
+# Hold is repaired at both corners. The fast one binds on scan hops and on
+# the memories' write data, since the memory's single typical view keeps
+# its hold time there.
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold $memory_clocks
 detailed_placement
 check_placement -verbose
 check_macros
 global_connect
 check_power
+check_port_buffers
 estimate_parasitics -placement
 write_timing_reports cts

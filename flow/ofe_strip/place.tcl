@@ -18,6 +18,25 @@ if {$stage eq "global"} {
     write_timing_reports global
 } else {
     estimate_parasitics -placement
+
+    # port buffers
+    #
+    # buffer_ports passes by the inputs under case analysis, such as scan_en,
+    # which get a buffer of their own here. The clock port is left to the tree.
+    buffer_ports -inputs -outputs
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        set net [[[block] findBTerm $name] getNet]
+        if {$net eq "NULL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] == 0} continue
+        set master [[[lindex $pins 0] getInst] getMaster]
+        if {[llength $pins] == 1 && [string match BUF* [$master getName]]} continue
+        set label [regsub -all {[^A-Za-z0-9_]} $name _]
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${label}_buffer -net_name ${label}_buffered
+    }
+    check_port_buffers
+
     repair_design
     estimate_parasitics -placement
     write_timing_reports design_repaired
@@ -27,6 +46,7 @@ if {$stage eq "global"} {
     check_placement -verbose
     check_macros
     check_power
+    check_port_buffers
     estimate_parasitics -placement
     write_timing_reports detailed
 }

@@ -3,14 +3,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route -output_drc $folder/route.drc.rpt
 
 # Hold reads a few ps worse on extracted wires than on estimates, so it is
-# repaired there too, down to a smaller margin.
+# repaired there too, at both corners.
 repair_routed_hold $routed_hold_margin $folder/route.drc.rpt
 check_placement -verbose
+check_port_buffers
 
 # Extraction drops the router's patches, so the layout is saved before it.
 save_stage route
 set stage_saved 1
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $folder/route.spef
-read_spef $folder/route.spef
+read_parasitics $folder/route.spef
 write_timing_reports route
