@@ -1,0 +1,18 @@
+# top-level layout steps that take the place-and-route tool's own commands
+
+# A tree on the given nets alone, which does not wait for the register tree:
+# the copies' branch is timed against that tree by hand.
+proc build_branch_trees {root_buffer buffers skew_limit nets} {
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $skew_limit \
+        -no_tree_balance -clk_nets $nets
+}
+
+# The copies' own layouts are merged in as cells. The memory has no layout of
+# its own, so its cell stays empty.
+proc write_top_layout {file block_gds} {
+    set platform $::env(PLATFORM_DIR)
+    write_gds -tech $platform/KLayout/asap7.lyt \
+        -cells [concat [lmap vt {R L SL} {string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds}] $block_gds] \
+        -allow_empty {fakeram_256x128} \
+        $file
+}
