@@ -2,12 +2,14 @@
 #
 # The copies stand in a row above the strip of top logic and memories. The
 # strip is one memory tall with room for pins and wires under it, and the
-# row of copies takes its size from the placed partition.
+# row of copies takes its size from the placed partition. The side margin is
+# a whole number of M5 and M6 track pitches, since the copies' pins stand on
+# their own tracks and the router finds no way into a pin off the top's.
 set copy_master [[ord::get_db] findMaster ofe_strip]
 set copy_width [microns [$copy_master getWidth]]
 set copy_height [microns [$copy_master getHeight]]
 set channel 10.8
-set side 5.4
+set side 5.184
 set memory_width 16.72
 set memory_y 6.48
 set copy_y 108.0
