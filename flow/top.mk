@@ -1,1 +1,44 @@
 # clock tree, routing and layout of the top
+.PHONY: cts-top grt-top route-top final-top timing-top
+
+TOP_ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/ofe_top/setup.tcl $(wildcard constraints/ofe_top.*) \
+	$(EXTRA_LEFS_ofe_top) $(EXTRA_LIBS_ofe_top)
+TOP_ROUTE_CONTENT := $(CELL_LEFS) $(SS_LIBS) $(DONT_USE) $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(TOP)/cts/inputs.sha: $(TOP)/detailed/detailed.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/cts.tcl,$(TOP_ROUTE_CONTENT))
+$(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha
+	$(call run_stage,ofe_top,cts,cts,$(TOP)/detailed/detailed.odb)
+
+$(TOP)/grt/inputs.sha: $(TOP)/cts/cts.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/grt.tcl,$(TOP_ROUTE_CONTENT))
+$(TOP)/grt/grt.odb: $(TOP)/grt/inputs.sha
+	$(call run_stage,ofe_top,grt,grt,$(TOP)/cts/cts.odb)
+
+$(TOP)/route/inputs.sha: $(TOP)/grt/grt.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/route.tcl,$(TOP_ROUTE_CONTENT))
+$(TOP)/route/route.odb: $(TOP)/route/inputs.sha
+	$(call run_stage,ofe_top,route,route,$(TOP)/grt/grt.odb)
+
+# The final stage merges each copy's layout into the top's GDS.
+$(TOP)/final/inputs.sha: $(TOP)/route/route.odb $(STRIP_GDS) FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/final.tcl,$(TOP_ROUTE_CONTENT) $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds))
+$(TOP)/final/ofe_top.odb: export BLOCK_GDS := $(STRIP_GDS)
+$(TOP)/final/ofe_top.odb: $(TOP)/final/inputs.sha
+	$(call run_stage,ofe_top,final,final,$(TOP)/route/route.odb)
+
+cts-top: $(TOP)/cts/cts.odb
+grt-top: $(TOP)/grt/grt.odb
+route-top: $(TOP)/route/route.odb
+final-top: $(TOP)/final/ofe_top.odb
+
+# the final layout's timing at each corner, one corner a session
+timing-top: $(TOP)/final/ofe_top.odb
+	@mkdir -p $(TOP)/timing
+	@for corner in SS FF; do \
+		case $$corner in SS) libs="$(SS_LIBS) $(STRIP_VIEWS)/ofe_strip_SS.lib";; FF) libs="$(FF_LIBS) $(STRIP_VIEWS)/ofe_strip_FF.lib";; esac; \
+		CORNER=$$corner PREVIOUS=$(TOP)/final/ofe_top.odb VIEW_SPEF=$(TOP)/final/ofe_top.spef STAGE_DIR=$(TOP)/timing \
+		LEF_FILES="$(CELL_LEFS) $(EXTRA_LEFS_ofe_top)" LIB_FILES="$$libs" \
+		$(PNR) flow/ofe_top/corner.tcl > $(TOP)/timing/$$corner.log 2>&1 || { tail -20 $(TOP)/timing/$$corner.log; exit 1; }; \
+		echo "timing ofe_top $$corner"; cat $(TOP)/timing/$$corner.summary.rpt; \
+	done

@@ -1,0 +1,129 @@
+source tools/top_layout.tcl
+source flow/ofe_top/steps.tcl
+
+set clock_skew_limit 30
+set hold_margin 30
+set memory_hold_uncertainty 45
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+# The memories leave the clock net here and join the register tree one level
+# above its nearest leaf once it is built, as in the partition.
+set memories {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set pin [$inst findITerm clk]
+    lappend memories $inst [$pin getNet]
+    $pin disconnect
+}
+
+# The copies' clock pins leave the net too. With them on the register tree,
+# the tree builder allowed for their models' tree but clocked the top's
+# registers about 80 ps after the copies' own (registers at 740 to 850 ps,
+# copy pins at 370 to 420 ps), and setup missed by 309 ps before repair.
+# The copies get a branch of their own from the port instead, and the two
+# are timed against each other by hand below.
+set copy_pins [list [[find_instance u_strip0] findITerm clk]]
+foreach copy {1 2 3} {
+    lappend copy_pins [[find_instance u_clock_mux$copy/u_mux] findITerm B1]
+}
+foreach pin $copy_pins {
+    $pin disconnect
+}
+
+# Each clock multiplexer stands under its copy's clock pin, so that its
+# output wire is short.
+foreach copy {1 2 3} {
+    lassign [box_centre [[[find_instance u_strip$copy] findITerm clk] getBBox]] x y
+    set row_y [expr {$y - [dbu 2.16]}]
+    [find_instance u_clock_mux$copy/u_mux] setLocation [expr {$x - [dbu 1.0]}] $row_y
+    [find_instance u_clock_mux$copy/u_invert] setLocation [expr {$x - [dbu 2.0]}] $row_y
+}
+detailed_placement
+
+estimate_as_extracted
+build_clock_tree BUFx12_ASAP7_75t_R $tree_buffers $clock_skew_limit
+
+foreach {inst net} $memories {
+    hang_above_nearest_leaf [$inst findITerm clk] $net
+}
+
+# copies' branch, and the shift clocks behind their multiplexers
+set clock_net [[block] findNet clk]
+set register_root [lindex [$clock_net getITerms] 0]
+set port_box [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]
+set copy_root [add_cell BUFx12_ASAP7_75t_R copy_clock_root \
+    [expr {[microns [$port_box xMax]] + 3.0}] [microns [$port_box yMin]] [list A $clock_net]]
+set copy_net [odb::dbNet_create [block] copy_clock]
+$copy_net setSigType CLOCK
+[$copy_root findITerm Y] connect $copy_net
+foreach pin $copy_pins {
+    $pin connect $copy_net
+}
+set branch_nets {copy_clock scan_clk1 scan_clk2 scan_clk3}
+foreach copy {1 2 3} {
+    lappend branch_nets [[output_net [find_instance u_clock_mux$copy/u_mux]] getName]
+}
+detailed_placement
+build_branch_trees BUFx12_ASAP7_75t_R $tree_buffers $clock_skew_limit $branch_nets
+detailed_placement
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+check_top_constraints
+estimate_parasitics -placement
+
+# The multiplexers and the distance from the port leave copy 0 up to 170 ps
+# ahead of copy 3, so each copy's pin is delayed to the latest.
+set copy_arrivals [lmap copy {0 1 2 3} {late_clock_arrival [get_pins u_strip$copy/clk] core_clk}]
+set latest [tcl::mathfunc::max {*}$copy_arrivals]
+foreach copy {0 1 2 3} arrival $copy_arrivals {
+    if {$latest - $arrival > 10.0} {
+        delay_tree [get_pins u_strip$copy/clk] copy${copy}_delay core_clk [expr {$latest - $arrival}]
+    }
+}
+
+# The copies' registers are clocked at their pin plus the model's tree. The
+# branch that arrives early is delayed until the copies' registers and the
+# top's meet on average, and the register port's tree until it meets the
+# core clock's, as the two clocks are timed as synchronous.
+set register_mean [mean [register_arrivals core_clk]]
+set copy_mean [mean [lmap copy {0 1 2 3} {late_clock_arrival [get_pins u_strip$copy/clk] core_clk}]]
+set copy_latency [copy_tree_latency]
+puts [format "clock: top registers at %.1f ps, copy pins at %.1f ps, copy trees %.1f ps" $register_mean $copy_mean $copy_latency]
+set gap [expr {$register_mean - $copy_mean - $copy_latency}]
+if {$gap > 0} {
+    delay_tree [get_pins copy_clock_root/A] copy_delay core_clk $gap
+} else {
+    set root_name "[[$register_root getInst] getName]/[[$register_root getMTerm] getName]"
+    delay_tree [get_pins $root_name] register_delay core_clk [expr {-$gap}]
+    set register_mean [mean [register_arrivals core_clk]]
+}
+set axil_root [lindex [[[block] findNet axil_clk] getITerms] 0]
+set axil_gap [expr {$register_mean - [mean [register_arrivals axil_clk]]}]
+delay_tree [get_pins "[[$axil_root getInst] getName]/[[$axil_root getMTerm] getName]"] axil_delay axil_clk $axil_gap
+detailed_placement
+
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $::env(STAGE_DIR)/cts.skew.rpt
+report_clock_latency -digits 1 >> $::env(STAGE_DIR)/cts.skew.rpt
+report_copy_clocks $::env(STAGE_DIR)/cts.skew.rpt
+write_timing_reports tree
+
+# The memory has one view for all corners, so its pins get more hold margin
+# while hold is repaired, as in the partition.
+set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clocks
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $memory_clocks
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_power -dont_require_terminals
+estimate_parasitics -placement
+write_timing_reports cts

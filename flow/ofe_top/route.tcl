@@ -1,0 +1,16 @@
+set routed_hold_margin 10
+set folder $::env(STAGE_DIR)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+detailed_route -output_drc $folder/route.drc.rpt
+
+# Hold is repaired on extracted wires too, down to a smaller margin.
+repair_routed_hold $routed_hold_margin $folder/route.drc.rpt
+check_placement -verbose
+
+# Extraction drops the router's patches, so the layout is saved before it.
+save_stage route
+set stage_saved 1
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $folder/route.spef
+read_spef $folder/route.spef
+write_timing_reports route

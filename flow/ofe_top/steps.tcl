@@ -1,0 +1,118 @@
+# An input that reaches no cell is listed as an unconstrained endpoint once
+# its delay counts from a register's clock pin. Such inputs are reported and
+# passed, and any other fault of the timing setup stops the stage.
+proc check_top_constraints {} {
+    with_output_to_variable text [list check_setup -verbose -unconstrained_endpoints]
+    set faults 0
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match {Warning*} $name] || [string match {\[*} $name]} continue
+        set port [[block] findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+            puts "constraints: input $name reaches no cell"
+        } else {
+            puts "constraints: $name is unconstrained"
+            incr faults
+        }
+    }
+    if {$faults > 0 || ![check_setup -verbose -no_clock -multiple_clock -loops]} {
+        error "timing setup check failed: unconstrained endpoints, unclocked registers or loops"
+    }
+}
+
+# late arrival of a clock's rising edge at a pin
+proc late_clock_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -digits 2 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin]"
+    }
+    return $late
+}
+
+# late arrivals at the top's own registers of a clock
+proc register_arrivals {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        lappend times [late_clock_arrival $pin $clock]
+    }
+    return [lsort -real $times]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A chain of buffers in front of a tree's root pin delays the whole tree. It
+# grows until it is within half a buffer of the delay asked for.
+proc delay_tree {root_pin name clock needed} {
+    set start [late_clock_arrival $root_pin $clock]
+    set first $root_pin
+    set count 0
+    set gained 0.0
+    while {$gained < $needed} {
+        set inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $first] \
+            -buffer_name $name -net_name $name]
+        set first [get_pins [get_full_name $inst]/A]
+        incr count
+        estimate_parasitics -placement
+        set gained [expr {[late_clock_arrival $root_pin $clock] - $start}]
+        if {$needed - $gained < $gained / $count / 2} break
+    }
+    puts [format "clock: %d buffers delay %s by %.1f ps, of %.1f ps asked" $count $name $gained $needed]
+}
+
+# arrivals at the top's registers and at each copy's clock pin, to which the
+# copy's model adds its own tree
+proc report_copy_clocks {file} {
+    set out [open $file a]
+    foreach clock {core_clk axil_clk} {
+        set times [register_arrivals $clock]
+        puts $out [format "registers of %s: %d, latest arrival %.1f to %.1f ps, mean %.1f ps" \
+            $clock [llength $times] [lindex $times 0] [lindex $times end] [mean $times]]
+    }
+    foreach copy {0 1 2 3} {
+        puts $out [format "u_strip%d/clk: %.1f ps" $copy [late_clock_arrival [get_pins u_strip$copy/clk] core_clk]]
+    }
+    close $out
+}
+
+# The copy's model gives its own tree as a min and a max clock tree path.
+# The copies are timed as if clocked midway between the two, at the
+# sharpest slew.
+proc copy_tree_latency {} {
+    foreach file $::env(LIB_FILES) {
+        if {[file tail $file] ne "ofe_strip_SS.lib"} continue
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        set times {}
+        foreach type {min_clock_tree_path max_clock_tree_path} {
+            if {![regexp "timing_type : $type;\\s*cell_rise\\(\\w+\\) .\\s*values\\(\"(\[0-9.\]+)" $text -> value]} {
+                error "no $type in $file"
+            }
+            lappend times $value
+        }
+        return [mean $times]
+    }
+    error "no partition model among the libraries"
+}
+
+# A cell of the given master, placed at a point and joined to nets by pin.
+proc add_cell {master name x y connections} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    foreach {pin net} $connections {
+        [$inst findITerm $pin] connect $net
+    }
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+}
