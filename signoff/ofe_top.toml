@@ -16,9 +16,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "ofe_strip"
-lef = "build/ofe_strip/views/ofe_strip.lef"
+lef = "build/ofe_strip/final/views/ofe_strip.lef"
 gds = "build/ofe_strip/final/ofe_strip.gds"
-lib = { slow = "build/ofe_strip/views/ofe_strip_SS.lib", fast = "build/ofe_strip/views/ofe_strip_FF.lib", typical = "build/ofe_strip/views/ofe_strip_TT.lib" }
+lib = { slow = "build/ofe_strip/final/views/ofe_strip_SS.lib", fast = "build/ofe_strip/final/views/ofe_strip_FF.lib", typical = "build/ofe_strip/final/views/ofe_strip_TT.lib" }
 
 # Port budgets the limits leave to the project. In shift the streams and the
 # register port keep their functional budgets, on the shift clocks.
