@@ -32,10 +32,14 @@ check_constraints
 estimate_parasitics -placement
 write_timing_reports tree
 
+# Setup repair keeps every buffer. It sees no delay in the scan_en tree,
+# which case analysis holds constant, and took out 553 buffers there and
+# elsewhere, which left inverters driving 23 to 31 pins past the slew limit.
+#
 # Hold is repaired at both corners. The fast one binds on scan hops and on
 # the memories' write data, since the memory's single typical view keeps
 # its hold time there.
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
