@@ -1,1 +1,54 @@
 # timing across the hierarchy and the figures that sign-off does not measure
+
+.PHONY: flat-timing
+
+TOP_NETLIST ?= $(TOP)/final/ofe_top.v
+TOP_SPEF ?= $(TOP)/final/ofe_top.spef
+STRIP_NETLIST ?= $(STRIP)/final/ofe_strip.v
+STRIP_SPEF ?= $(STRIP)/final/ofe_strip.spef
+FLAT_DIR ?= $(BUILD)/flat_timing
+FLAT_MODES ?= func shift capture
+FLAT_CORNERS ?= SS FF
+FLAT_JOBS ?= 2
+
+# A placed top has no SPEF of its own. Naming its DEF in TOP_DEF_PLACED has
+# its wires estimated from the placement, and every report says so.
+TOP_DEF_PLACED ?=
+STRIP_LEF ?= $(STRIP_VIEWS)/ofe_strip.lef
+
+flat_env = SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" \
+	TOP_NETLIST=$(FLAT_DIR)/ofe_top.v STRIP_NETLIST=$(FLAT_DIR)/ofe_strip.v STRIP_SPEF=$(STRIP_SPEF) \
+	$(if $(TOP_DEF_PLACED),TOP_SPEF=$(FLAT_DIR)/ofe_top.spef TOP_WIRES=estimated,TOP_SPEF=$(TOP_SPEF) TOP_WIRES=extracted)
+
+# Fillers and taps have no timing view and no connection, so they are left
+# out of the netlists that the timer reads.
+define flat_inputs
+	@mkdir -p $(FLAT_DIR)
+	@for file in $(STRIP_NETLIST) $(if $(TOP_DEF_PLACED),$(TOP_DEF_PLACED) $(STRIP_LEF),$(TOP_NETLIST)); do \
+		test -r $$file || { echo "FAIL missing input $$file"; exit 1; }; \
+	done
+	@grep -Ev '^ *[A-Za-z0-9_]+ [^ ]+ \(\);$$' $(STRIP_NETLIST) > $(FLAT_DIR)/ofe_strip.v
+	@if [ -n "$(TOP_DEF_PLACED)" ]; then \
+		echo "estimating the top's wires from $(TOP_DEF_PLACED)"; \
+		LEF_FILES="$(CELL_LEFS) $(STRIP_LEF)" LIB_FILES="$(SS_LIBS)" TOP_DEF=$(TOP_DEF_PLACED) \
+		TOP_NETLIST=$(FLAT_DIR)/ofe_top.v TOP_SPEF=$(FLAT_DIR)/ofe_top.spef \
+		openroad -no_init -exit scripts/estimate_top_wires.tcl > $(FLAT_DIR)/estimate.log 2>&1 \
+			|| { tail -5 $(FLAT_DIR)/estimate.log; echo "FAIL the top's wires were not estimated"; exit 1; }; \
+	else \
+		grep -Ev '^ *[A-Za-z0-9_]+ [^ ]+ \(\);$$' $(TOP_NETLIST) > $(FLAT_DIR)/ofe_top.v; \
+	fi
+endef
+
+# One session for each mode and corner, because several corners in one
+# session mix the latency of the generated clock.
+flat-timing:
+	$(flat_inputs)
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do echo $$mode $$corner; done; done | \
+	xargs -P $(FLAT_JOBS) -L 1 sh -c '$(flat_env) MODE=$$0 CORNER=$$1 SDC_DIR=$(or $(FLAT_SDC_DIR),constraints) \
+		sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$0_$$1.log 2>&1' || true
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+		log=$(FLAT_DIR)/$${mode}_$${corner}.log; \
+		grep -h '^flat: the top\|^setup\|^hold\|^  \|^hop\|^FAIL\|^PASS' $$log 2>/dev/null | grep -v '^hop ' ; \
+		grep -q "^PASS $$mode $$corner" $$log 2>/dev/null || status=1; \
+		grep -q "^flat: timed $$mode $$corner" $$log 2>/dev/null || { echo "FAIL $$mode $$corner was not timed ($$log)"; status=1; }; \
+	done; done; exit $$status

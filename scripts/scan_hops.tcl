@@ -1,0 +1,64 @@
+# Each copy chain enters through a head flop at the top and leaves through a
+# tail flop, both on phase 0, while the copy shifts on its own phase. The
+# flops are found from the copy's scan pins through buffers and inverters.
+proc find_registers {} {
+    set ::registers {}
+    foreach cell [all_registers -cells] {
+        dict set ::registers [get_full_name $cell] 1
+    }
+}
+
+proc net_pins {pin direction} {
+    set net [get_nets -quiet -of_objects $pin]
+    return [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+}
+
+proc is_repeater {cell} {
+    set library_cell [get_property $cell liberty_cell]
+    return [expr {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]}]
+}
+
+proc trace_head {pin} {
+    for {set step 0} {$step < 16} {incr step} {
+        set driver [net_pins $pin output]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[dict exists $::registers [get_full_name $cell]]} {
+            return $cell
+        }
+        if {![is_repeater $cell]} {
+            return ""
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return ""
+}
+
+# The tail flop may take the copy's output on its data and its scan input.
+proc trace_tail {pin copy} {
+    for {set step 0} {$step < 16} {incr step} {
+        set cells {}
+        foreach load [net_pins $pin input] {
+            if {![string match $copy/* [get_full_name $load]]} {
+                set cell [get_cells -of_objects $load]
+                dict set cells [get_full_name $cell] $cell
+            }
+        }
+        dict for {name cell} $cells {
+            if {[dict exists $::registers $name]} {
+                return $cell
+            }
+        }
+        if {[dict size $cells] != 1} {
+            return ""
+        }
+        set cell [dict values $cells]
+        if {![is_repeater $cell]} {
+            return ""
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
+    }
+    return ""
+}
