@@ -376,6 +376,35 @@ def stripes():
     return case
 
 
+def crossing():
+    height = 16
+    rows = height // 2
+    case = Case("crossing", Config(frame_height=height), 247)
+    rng = np.random.default_rng(47)
+    u = rng.integers(-40, 40, (rows, BLOCK_COLUMNS))
+    v = rng.integers(-40, 40, (rows, BLOCK_COLUMNS))
+    code = rng.integers(60, 120, (rows, BLOCK_COLUMNS))
+
+    # the last 12 sources left of each boundary cross it in a burst onto rows two
+    # apart, all of one memory; the first 12 right of it are empty
+    for boundary in BOUNDARIES:
+        for bx in range(boundary - 12, boundary):
+            u[:, bx] = 512
+            v[:, bx] = rng.choice([-256, 0, 256], rows)
+            code[:, bx] = rng.integers(30, 60, rows)
+        for bx in range(boundary, boundary + 12):
+            u[:, bx] = 0
+            v[:, bx] = 0
+            code[:, bx] = EMPTY_CODE
+    scene = translated_scene(height, (0.5, 0.5), 77)
+    prior = pack(u, v, code)
+    case.frame(scene.frame(1), scene.frame(0), prior)
+
+    crossing = [int(np.sum(scatter.copy_entries(prior, copy)["link"] != 0)) for copy in range(4)]
+    case.notes.append("entries received by copies 0 to 3: " + ", ".join(str(n) for n in crossing))
+    return case
+
+
 CASES = {
     "workload": workload,
     "occlusion": occlusion,
@@ -387,6 +416,7 @@ CASES = {
     "vinteger": vinteger,
     "small": small,
     "stripes": stripes,
+    "crossing": crossing,
 }
 
 

@@ -1327,12 +1327,15 @@ module ofe_tb;
   task automatic run_exchange();
     int id;
     int other;
+    int burst;
     load_case("exchange", id);
     load_case("strong_edge", other);
+    load_case("crossing", burst);
     for (int j = 1; j < 6; j++)
-      if (case_cfg[other][j] != case_cfg[id][j])
-        report_error("the exchange and strong_edge cases need the same registers");
-    watchdog_limit = 60000 + frame_budget(case_height[id], 2) + frame_budget(case_height[other], 1);
+      if (case_cfg[other][j] != case_cfg[id][j] || j > 1 && case_cfg[burst][j] != case_cfg[id][j])
+        report_error("the exchange, strong_edge and crossing cases need the same registers, height aside for crossing");
+    watchdog_limit = 60000 + frame_budget(case_height[id], 2) + frame_budget(case_height[other], 1)
+                   + frame_budget(case_height[burst], 1);
     apply_resets();
     program_case(id);
     axil_write(CONTROL, ENABLE);
@@ -1355,6 +1358,13 @@ module ofe_tb;
     poll_register(FRAME_COUNT, 2, 32'hFFFF_FFFF, "after the exchange frame");
     check_register(STATUS, FRAME_DONE, BUSY | FRAME_DONE, "after the exchange frame");
     check_frame_cycles(1, tuser_edges_pix[2], tuser_edges_prior[2]);
+
+    // bursts of 12 entries across each boundary, all for one memory
+    axil_write(FRAME_HEIGHT, case_cfg[burst][1]);
+    expect_frame(burst, 0);
+    send_frame(burst, 0);
+    wait_frames(3);
+    poll_register(FRAME_COUNT, 3, 32'hFFFF_FFFF, "after the crossing frame");
     finish_traffic();
   endtask
 
