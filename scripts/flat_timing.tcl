@@ -110,7 +110,8 @@ foreach side {max min} {
     if {$wns < 0} {
         fail "$check misses by [expr {-$wns}] ps at $violations endpoints"
     }
-    foreach path [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack] {
+    set paths [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack]
+    foreach path [lrange $paths 0 4] {
         set start [get_full_name [get_property $path startpoint]]
         set end [get_full_name [get_property $path endpoint]]
         puts [format "  %-5s %8.1f ps  %s -> %s" $check [get_property $path slack] $start $end]
@@ -142,23 +143,31 @@ if {$mode eq "shift"} {
             set scan_out $copy/scan_out\[$chain\]
             set head [trace_head [get_pins $scan_in]]
             set tail [trace_tail [get_pins $scan_out] $copy]
-            foreach end {head tail} flop [list $head $tail] pin [list $scan_in $scan_out] {
-                if {$flop eq ""} {
+            foreach end {head tail} trace [list $head $tail] pin [list $scan_in $scan_out] {
+                if {$trace eq ""} {
                     fail "$pin: no $end flop found at the top"
                     continue
                 }
+                lassign $trace flop boundary
                 set name [get_full_name $flop]
                 if {$end eq "head"} {
-                    set ends [list -from $flop -through [get_pins $pin]]
+                    set ends [list -from $flop -through $boundary]
                     set clocks [list shift_clk0 $phase]
                 } else {
-                    set ends [list -through [get_pins $pin] -to $flop]
+                    set ends [list -through $boundary -to $flop]
                     set clocks [list $phase shift_clk0]
                 }
                 set hold [hop_slack min $ends]
                 set setup [hop_slack max $ends]
                 if {[llength $hold] == 0 || [llength $setup] == 0} {
-                    fail "$pin: no timed path through the $end flop $name"
+                    set open [lindex [find_timing_paths -path_delay min -unconstrained {*}$ends] 0]
+                    set other [expr {$end eq "head" ? "endpoint" : "startpoint"}]
+                    if {$open ne ""} {
+                        set other [get_full_name [get_property $open $other]]
+                        fail "$pin: the $end hop at $name is unconstrained, at $other in the copy"
+                    } else {
+                        fail "$pin: no path through the $end flop $name"
+                    }
                     continue
                 }
                 lassign $hold slack launch capture

@@ -21,13 +21,18 @@ flat_env = SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" \
 	$(if $(TOP_DEF_PLACED),TOP_SPEF=$(FLAT_DIR)/ofe_top.spef TOP_WIRES=estimated,TOP_SPEF=$(TOP_SPEF) TOP_WIRES=extracted)
 
 # Fillers and taps have no timing view and no connection, so they are left
-# out of the netlists that the timer reads.
+# out of the netlists that the timer reads. A netlist is replaced only when
+# it changes, and by a rename, so that a session that is reading it keeps
+# its own copy.
+connected_cells = grep -Ev '^ *[A-Za-z0-9_]+ [^ ]+ \(\);$$' $(1) > $(2).new; \
+	if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
+
 define flat_inputs
 	@mkdir -p $(FLAT_DIR)
 	@for file in $(STRIP_NETLIST) $(if $(TOP_DEF_PLACED),$(TOP_DEF_PLACED) $(STRIP_LEF),$(TOP_NETLIST)); do \
 		test -r $$file || { echo "FAIL missing input $$file"; exit 1; }; \
 	done
-	@grep -Ev '^ *[A-Za-z0-9_]+ [^ ]+ \(\);$$' $(STRIP_NETLIST) > $(FLAT_DIR)/ofe_strip.v
+	@$(call connected_cells,$(STRIP_NETLIST),$(FLAT_DIR)/ofe_strip.v)
 	@if [ -n "$(TOP_DEF_PLACED)" ]; then \
 		echo "estimating the top's wires from $(TOP_DEF_PLACED)"; \
 		LEF_FILES="$(CELL_LEFS) $(STRIP_LEF)" LIB_FILES="$(SS_LIBS)" TOP_DEF=$(TOP_DEF_PLACED) \
@@ -35,7 +40,7 @@ define flat_inputs
 		openroad -no_init -exit scripts/estimate_top_wires.tcl > $(FLAT_DIR)/estimate.log 2>&1 \
 			|| { tail -5 $(FLAT_DIR)/estimate.log; echo "FAIL the top's wires were not estimated"; exit 1; }; \
 	else \
-		grep -Ev '^ *[A-Za-z0-9_]+ [^ ]+ \(\);$$' $(TOP_NETLIST) > $(FLAT_DIR)/ofe_top.v; \
+		$(call connected_cells,$(TOP_NETLIST),$(FLAT_DIR)/ofe_top.v); \
 	fi
 endef
 

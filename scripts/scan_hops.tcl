@@ -18,15 +18,21 @@ proc is_repeater {cell} {
     return [expr {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]}]
 }
 
+# Both return the flop and the top's pins on the copy's own net, which
+# timing paths go through more reliably than through the copy's pin.
 proc trace_head {pin} {
+    set boundary {}
     for {set step 0} {$step < 16} {incr step} {
         set driver [net_pins $pin output]
         if {[llength $driver] != 1} {
             return ""
         }
+        if {$step == 0} {
+            set boundary $driver
+        }
         set cell [get_cells -of_objects $driver]
         if {[dict exists $::registers [get_full_name $cell]]} {
-            return $cell
+            return [list $cell $boundary]
         }
         if {![is_repeater $cell]} {
             return ""
@@ -38,17 +44,21 @@ proc trace_head {pin} {
 
 # The tail flop may take the copy's output on its data and its scan input.
 proc trace_tail {pin copy} {
+    set boundary {}
     for {set step 0} {$step < 16} {incr step} {
         set cells {}
         foreach load [net_pins $pin input] {
             if {![string match $copy/* [get_full_name $load]]} {
                 set cell [get_cells -of_objects $load]
                 dict set cells [get_full_name $cell] $cell
+                if {$step == 0} {
+                    lappend boundary $load
+                }
             }
         }
         dict for {name cell} $cells {
             if {[dict exists $::registers $name]} {
-                return $cell
+                return [list $cell $boundary]
             }
         }
         if {[dict size $cells] != 1} {
