@@ -1,6 +1,6 @@
 # timing across the hierarchy and the figures that sign-off does not measure
 
-.PHONY: flat-timing
+.PHONY: flat-timing clock-targets
 
 TOP_NETLIST ?= $(TOP)/final/ofe_top.v
 TOP_SPEF ?= $(TOP)/final/ofe_top.spef
@@ -56,4 +56,15 @@ flat-timing:
 		grep -h '^flat: the top\|^setup\|^hold\|^  \|^hop\|^FAIL\|^PASS' $$log 2>/dev/null | grep -v '^hop ' ; \
 		grep -q "^PASS $$mode $$corner" $$log 2>/dev/null || status=1; \
 		grep -q "^flat: timed $$mode $$corner" $$log 2>/dev/null || { echo "FAIL $$mode $$corner was not timed ($$log)"; status=1; }; \
+	done; done; exit $$status
+
+# clock figures of the partition alone and of the flat top
+CLOCK_LEVELS ?= ofe_strip ofe_top
+clock-targets:
+	$(flat_inputs)
+	@status=0; for level in $(CLOCK_LEVELS); do for mode in func shift; do \
+		log=$(FLAT_DIR)/clocks_$${level}_$$mode.log; \
+		$(flat_env) LEVEL=$$level MODE=$$mode CORNER=SS \
+		sta -no_init -exit scripts/clock_targets.tcl > $$log 2>&1 || status=1; \
+		grep -h '^clocks: the top\|^NOTE\|^PASS\|^FAIL' $$log; \
 	done; done; exit $$status
