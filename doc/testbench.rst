@@ -47,10 +47,10 @@ run                 cases            checks
 ==================  ===============  ===========================================
 ``workload``        workload         both frames without stalls; FRAME_COUNT;
                                      the throughput figures below
-``regs``            the two          reset value of every register; all RW
-                    smallest with    fields with four patterns; byte strobes;
-                    different        writes to read-only registers; unmapped
-                    registers        addresses; a read and a write to one
+``regs``            smallest, and    reset value of every register; all RW
+                    the one whose    fields with four patterns; byte strobes;
+                    registers        writes to read-only registers; unmapped
+                    differ most      addresses; a read and a write to one
                                      register at one edge; a waiting response
                                      holds off the next request; an odd
                                      height and a height below 8; a shadow
@@ -65,9 +65,10 @@ run                 cases            checks
 ``axil_reset``      smallest         a register reset in mid-frame, with the
                                      tests listed under resets
 ``exchange``        exchange,        a core reset one cycle long in the first
-                    strong_edge      exchange frame, once 1,600 prior beats
-                                     have been taken; then a strong_edge frame
-                                     and the whole exchange frame
+                    strong_edge,     exchange frame, once 1,600 prior beats
+                    crossing         have been taken; then a strong_edge frame,
+                                     the whole exchange frame and a crossing
+                                     frame
 ``occlusion``,      the case of the  every frame of the case
 ``scatter_word``,   same name
 ``downward``,
@@ -82,11 +83,11 @@ run                 cases            checks
                                      cycles
 ==================  ===============  ===========================================
 
-The smallest case is the one with the fewest rows. The shadow test needs a
-second case whose FRAME_HEIGHT, DET_THRESHOLD, MEAS_NOISE, PROCESS_NOISE or
-HOLE_VAR differs from the first. The cases differ only in height, so the
-shadow of FRAME_HEIGHT is checked through the output and the other four only
-through their read-back.
+The smallest case is the one with the fewest rows. The shadow test takes as
+its second case the one whose FRAME_HEIGHT, DET_THRESHOLD, MEAS_NOISE,
+PROCESS_NOISE and HOLE_VAR differ from the first in the most fields. The
+stripes case differs in all five, so every shadow is checked through the
+posterior as well as through its read-back.
 
 Checks in every run
 -------------------
@@ -206,21 +207,62 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic for
-each level and runs every bench run on each. The control draws pass at both
-levels. The general draw catches 25 of 30 at the top and 23 of 30 in the
-partition, against 26 needed, and the survivors are listed in ``signoff/pending``.
+each level and runs every bench run on each. The partition's mutants all sit
+in copy 0. The control draws pass at both levels. The general draw catches
+26 of 30 at the top and 25 of 30 in the partition, against 26 needed, and
+every survivor left in the partition's draw is shown below to be out of reach
+of a test that checks only what the specification states.
 
-The partition's mutant that keeps copy 0's right send count through a core
-reset cannot show at a port: a reset of three cycles or more empties the send
-buffer without that reset, because the credits are reset at once and the count
-drains one entry a cycle, and every core reset inside the block lasts four
-cycles.
+Two cases serve the mutants in particular. The stripes case has vertical
+stripes three pixels wide, moved one pixel right under strong noise, and
+every shadowed register off its reset value: a determinant threshold of 1,
+measurement noise of 8, process noise of 256 and a hole code of 0xC0. Its v
+increment is badly conditioned, so the sum of prediction and increment passes
+both ends of the 12-bit range in every copy, and its measurement variance
+reaches 2 square pixels and more. It is the second frame of ``regs``. The
+crossing case sends the last 12 sources left of each boundary across it in
+one burst, onto rows two apart and so onto one memory, and leaves the first
+12 sources right of each boundary empty. An entry for another word than the
+last one takes both a read and a write of the memory port, so the receiving
+copy takes the burst more slowly than it arrives and its left receive buffer
+fills. The burst pattern was chosen by trial among random ones. It is the
+last frame of ``exchange``.
 
 The bench runs the shift clocks at 100 MHz in every run, so that a copy's
 clock multiplexer that lets a shift clock through in functional mode shows at
 the ports; the top's mutant of that kind is caught so.
 
-.. list-table::
+.. list-table:: Survivors caught by the two cases
+   :header-rows: 1
+   :widths: 8 30 50 12
+
+   * - level
+     - mutant
+     - what it changes
+     - run
+   * - partition
+     - ``ofe_kalman.v:183``, bit 0 of the negative saturation of the v sum
+     - a sum below -2048 gives -1 in place of -2048. The prediction's v is at
+       most 384 in magnitude, so only a reliable pixel whose increment is
+       below about -26 pixels reaches it, and no case at the reset register
+       values has one
+     - ``regs``
+   * - partition
+     - ``ofe_delay.v:18``, bit 16 of the Kalman stage's delayed ``r`` held at 1
+     - bit 16 is bit 5 of the exponent, so ``r`` changes only from 2 square
+       pixels up, and then ``k * r`` grows by 2^32 and its code saturates.
+       With the reset measurement noise of 0.5 no reliable pixel of the other
+       cases has ``r`` of 2 or more
+     - ``regs``
+   * - top
+     - ``ofe_entry_pool.v:147``, age bit of copy 2's left receive buffer
+     - slot 6 is never marked older than a new entry in slot 0, so once both
+       are taken in that order they can be offered together, and the ring
+       writes the two entries ORed into one. The crossing frame shows it at
+       blocks 480 to 483 of block rows 3 to 5
+     - ``exchange``
+
+.. list-table:: Survivors
    :header-rows: 1
    :widths: 8 30 50
 
@@ -229,37 +271,61 @@ the ports; the top's mutant of that kind is caught so.
      - why no run catches it
    * - top
      - ``ofe_post_merge.v:107``, offset bit 9 of ``lower_data``
-     - the offset leaves the 512-bit word, and the two-state simulator folds it back onto the same 128 bits, so the value does not change there
+     - the offset becomes 128 times the copy less 512, outside the 512-bit
+       word, and the two-state simulator keeps the low nine bits of the
+       index, so it reads the same 128 bits
    * - top
      - ``ofe_sf_from_int.v:30``, negation of the Syy conversion
-     - Syy is a sum of squares below 2^19, so the negated branch is never taken
+     - Syy is a sum of squares of at most 409,600, so its sign bit is never
+       set and the negated branch is never taken
    * - top
      - ``ofe_ring_bank.v:203``, ``s2_first`` stuck at 0
-     - the period gate also waits for every pending write to the row it opens, so only output timing moves, which the specification leaves free
+     - the period gate also waits for every pending write to the row it
+       opens, so only output timing moves. The workload's figures do not
+       change under it
    * - top
      - ``ofe_xlink.v:60``, credit bit 2 of copy 1's right sender
-     - shows only with more than 8 entries waiting at copy 2, which needs copy 1's clear pointer about 60 words ahead; the row distributor's ping-pong let it lead by about 51 in every case tried
-   * - top
-     - ``ofe_entry_pool.v:147``, age bit of copy 2's left pool
-     - needs slot 0 reused while three older entries of one memory wait, with distinct blocks inside the used margin; no case reaches it
+     - the count never reaches zero, so the sender ignores its credits. This
+       shows only if an entry reaches copy 2's left buffer while all 8 slots
+       are taken. In the crossing frame and about 40 other bursts tried, the
+       sender ran out of credits for at most 7 cycles, the buffer held at
+       most 7 entries, and no entry was lost under the mutant. Longer waits
+       need entries for rows that copy 2 has not opened while copy 1 has,
+       that is copy 1's clear pointer about 60 words ahead, and the row
+       distributor's ping-pong let it lead by about 51 in every case tried
    * - partition
      - ``ofe_sf_pack.v:18``, underflow test of Sxy * Sxy
-     - the product Sxy * Sxy of integer sums never comes near the underflow exponent
+     - nonzero integer sums are at least 1 in magnitude, so the product's
+       exponent is at least 63, and a zero Sxy gives zero through the zero
+       flag either way
    * - partition
      - ``ofe_sf_add.v:63``, hidden bit of the smaller operand in p + r
-     - both operands of p + r are nonzero whenever the sum is used
+     - the bit differs only when the smaller operand is zero. That is never
+       ``p``, which is at least var(0) = 2^-16. It is ``r`` when the
+       measurement noise register is zero, but then the exponent distance is
+       at least 47, the forced bit is shifted out of the 15-bit aligned
+       value, and the sticky bit comes from the unchanged operand
    * - partition
      - ``ofe_xlink.v:61``, send-count reset of copy 0's right link
-     - every core reset lasts four cycles inside the block, and three already empty the send buffer
+     - a reset of three cycles or more empties the send buffer without that
+       reset, because the credits are reset at once and the count drains one
+       entry a cycle, and every core reset inside the block lasts four cycles
    * - partition
      - ``ofe_reduce.v:163``, ``in_last`` of the frame-done pulse
-     - reaches only ``stat_frame_done``, which the top does not connect
+     - reaches only the partition's busy and frame-done flags, which drive
+       ``stat_busy`` and ``stat_frame_done``, and the top connects neither
    * - partition
      - ``ofe_ring_bank.v:203``, ``s3_row`` bit 4 of copy 0's odd-row bank
-     - the row of stages 3 and 4 and of the written stage serves only the pending flag of the period gate, so a write to a row whose bit 4 is clear goes unseen there from stage 3 on; the gate can then open the row at the earliest in the cycle after the write's stage 4, its first warp read reaches the memory one cycle after the write, and the data read are the same, while a false match only holds the gate until the write has landed; so only timing can move, and in ``workload`` and ``downward`` not even that
-   * - partition
-     - ``ofe_kalman.v:183``, bit 0 of the positive saturation of the v sum
-     - not analysed yet
-   * - partition
-     - ``ofe_delay.v:18``, bit 16 of the Kalman stage's delayed ``r`` held at 1
-     - not analysed yet
+     - the row of stages 3 and 4 and of the written stage serves only the
+       pending flag of the period gate, so a write to a row whose bit 4 is
+       clear goes unseen there from stage 3 on. The gate can then open the row
+       at the earliest in the cycle after the write's stage 4, its first warp
+       read reaches the memory one cycle after the write, and the data read
+       are the same, while a false match only holds the gate until the write
+       has landed. So only timing can move, and the workload's figures do not
+       change under it
+
+The two mutants of ``ofe_ring_bank.v:203`` could only be caught by timing. The
+specification fixes no latency and no stall pattern at the ports; the one
+timing figure it states is the sustained rate of at least 3.2 pixels per
+cycle on the workload, and neither mutant moves the workload by a cycle.
