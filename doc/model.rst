@@ -78,7 +78,8 @@ and ``--out DIR`` writes elsewhere. The output does not depend on the
 machine, because every scene and field comes from fixed seeds. Each case
 checks that it exercises what it is for and stops with an error otherwise.
 
-Every case uses the reset register values except FRAME_HEIGHT. Lanes that
+Every case but ``stripes`` uses the reset register values except
+FRAME_HEIGHT. Lanes that
 the block ignores (the current lane of stream rows 0 to 5 and the previous
 lane of rows H and above) carry random bytes, so a design that reads them
 fails the comparison. The prior stream sets ``tuser`` and ``tlast`` as the
@@ -105,6 +106,12 @@ case              H     frames  purpose
 ``vinteger``      32    1       v of 191, 192 and 193 (about 3 rows), so the
                                 fetch rows alternate between blocks
 ``small``         8     1       one short frame for reset and register tests
+``stripes``       16    1       vertical stripes with noise, and every
+                                shadowed register off its reset value
+                                (threshold 1, measurement noise 8, process
+                                noise 256, hole code 0xC0)
+``crossing``      16    1       bursts of 12 sources across each copy
+                                boundary onto rows two apart of one memory
 ================  ====  ======  ==============================================
 
 The workload reaches 40% reliable pixels in both frames. With the true
