@@ -25,4 +25,7 @@ run                                              commit     level      stage rea
 :doc:`r06 <r06_strip_clock_tree_and_routing>`    2a94ee6    partition  clock tree          9.9       0         30.0                        11,476
 :doc:`r06 <r06_strip_clock_tree_and_routing>`    2a94ee6    partition  detailed route      8.7       0         19.3       0         0      11,476
 :doc:`r07 <r07_strip_first_signoff>`             85c4dde    partition  sign-off (part)     13.7      0         -6.5 FF    0         0      11,476
+:ref:`r08 <r08>`                                 aadddc5    partition  clock tree          9.8       0         10.0 FF                     11,779
+:ref:`r08 <r08>`                                 aadddc5    partition  detailed route      10.5      0         10.2 FF    0         0      11,908
+:ref:`r08 <r08>`                                 aadddc5    partition  sign-off (part)     16.3      0         9.7 FF     0         0      11,908
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
