@@ -13,7 +13,7 @@ xreset:
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(XRESET_ARGS) 2>&1 | tee $(XRESET_DIR)/xreset.log
 	grep -q '^XRESET PASS' $(XRESET_DIR)/xreset.log
 
-# scan shift through every chain of the placed netlists
+# scan shift through every chain of the routed netlists
 SCAN_DIR := build/scan
 SCAN_SEED ?= 1
 
