@@ -317,3 +317,14 @@ The limits files in ``signoff/`` carry the figures that sign-off measures.
 Utilization, channel widths, aspect ratio, pin sides, memory orientation,
 chain balance, Vt mix, skew, insertion delay and the shift phases are held by
 the project's own scripts.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 85f991c, the last change to ``rtl/``. The
+layout and sign-off runs after it (r06 to r09) called for no RTL change: the
+port buffers, the fast-corner hold and the clock trees are layout work, and
+the gate-level simulation of the routed partition of r06 passes. From here on an RTL
+change names in its commit the report, review finding or failing test that
+calls for it. CI checks line and branch coverage of both levels' benches
+from the freeze on, against the 90% bar.

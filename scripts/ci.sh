@@ -33,8 +33,8 @@ signoff_step() {
 step model-sf python3 model/test_sf.py
 step model-frame python3 model/test_model.py
 step xreset make xreset
-step bench-strip signoff_step ci-strip-bench signoff/ofe_strip.toml --only lock,design,bench,mutants
-step bench-top signoff_step ci-top-bench signoff/ofe_top.toml --only lock,design,bench,mutants
+step bench-strip signoff_step ci-strip-bench signoff/ofe_strip.toml --only lock,design,bench,coverage,mutants
+step bench-top signoff_step ci-top-bench signoff/ofe_top.toml --only lock,design,bench,coverage,mutants
 step gpl-strip make gpl-strip
 step equiv-strip make equiv-strip
 step early-strip signoff_step ci-strip-early signoff/ofe_strip.toml --early build/ofe_strip/global/global.def
