@@ -4,7 +4,9 @@ source flow/ofe_top/steps.tcl
 set clock_skew_limit 30
 set hold_margin 30
 set memory_hold_uncertainty 45
-set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set chain_buffer BUFx4_ASAP7_75t_R
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # The memories leave the clock net here and join the register tree one level
 # above its nearest leaf once it is built, as in the partition.
@@ -41,7 +43,7 @@ foreach copy {1 2 3} {
 detailed_placement
 
 estimate_as_extracted
-build_clock_tree BUFx12_ASAP7_75t_R $tree_buffers $clock_skew_limit
+build_clock_tree BUFx12_ASAP7_75t_SL $tree_buffers $clock_skew_limit
 
 foreach {inst net} $memories {
     hang_above_nearest_leaf [$inst findITerm clk] $net
@@ -51,7 +53,7 @@ foreach {inst net} $memories {
 set clock_net [[block] findNet clk]
 set register_root [lindex [$clock_net getITerms] 0]
 set port_box [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]
-set copy_root [add_cell BUFx12_ASAP7_75t_R copy_clock_root \
+set copy_root [add_cell BUFx12_ASAP7_75t_SL copy_clock_root \
     [expr {[microns [$port_box xMax]] + 3.0}] [microns [$port_box yMin]] [list A $clock_net]]
 set copy_net [odb::dbNet_create [block] copy_clock]
 $copy_net setSigType CLOCK
@@ -64,7 +66,7 @@ foreach copy {1 2 3} {
     lappend branch_nets [[output_net [find_instance u_clock_mux$copy/u_mux]] getName]
 }
 detailed_placement
-build_branch_trees BUFx12_ASAP7_75t_R $tree_buffers $clock_skew_limit $branch_nets
+build_branch_trees BUFx12_ASAP7_75t_SL $tree_buffers $clock_skew_limit $branch_nets
 detailed_placement
 
 # port budgets now count from the tree's mean arrival
@@ -80,7 +82,7 @@ set copy_arrivals [lmap copy {0 1 2 3} {late_clock_arrival [get_pins u_strip$cop
 set latest [tcl::mathfunc::max {*}$copy_arrivals]
 foreach copy {0 1 2 3} arrival $copy_arrivals {
     if {$latest - $arrival > 10.0} {
-        delay_tree [get_pins u_strip$copy/clk] copy${copy}_delay core_clk [expr {$latest - $arrival}]
+        delay_tree [get_pins u_strip$copy/clk] copy${copy}_delay core_clk [expr {$latest - $arrival}] $chain_buffer
     }
 }
 
@@ -94,15 +96,15 @@ set copy_latency [copy_tree_latency]
 puts [format "clock: top registers at %.1f ps, copy pins at %.1f ps, copy trees %.1f ps" $register_mean $copy_mean $copy_latency]
 set gap [expr {$register_mean - $copy_mean - $copy_latency}]
 if {$gap > 0} {
-    delay_tree [get_pins copy_clock_root/A] copy_delay core_clk $gap
+    delay_tree [get_pins copy_clock_root/A] copy_delay core_clk $gap $chain_buffer
 } else {
     set root_name "[[$register_root getInst] getName]/[[$register_root getMTerm] getName]"
-    delay_tree [get_pins $root_name] register_delay core_clk [expr {-$gap}]
+    delay_tree [get_pins $root_name] register_delay core_clk [expr {-$gap}] $chain_buffer
     set register_mean [mean [register_arrivals core_clk]]
 }
 set axil_root [lindex [[[block] findNet axil_clk] getITerms] 0]
 set axil_gap [expr {$register_mean - [mean [register_arrivals axil_clk]]}]
-delay_tree [get_pins "[[$axil_root getInst] getName]/[[$axil_root getMTerm] getName]"] axil_delay axil_clk $axil_gap
+delay_tree [get_pins "[[$axil_root getInst] getName]/[[$axil_root getMTerm] getName]"] axil_delay axil_clk $axil_gap $chain_buffer
 detailed_placement
 
 read_constraints $sdc
@@ -114,12 +116,18 @@ report_copy_clocks $::env(STAGE_DIR)/cts.skew.rpt
 write_timing_reports tree
 
 # The memory has one view for all corners, so its pins get more hold margin
-# while hold is repaired, as in the partition.
+# while hold is repaired, as in the partition. The copies' clock pins get a
+# margin of their own.
 set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+set copy_clocks [get_pins u_strip*/clk]
 set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clocks
+set_clock_uncertainty -hold $copy_hold_uncertainty $copy_clocks
+hold_margin_between_clocks $crossing_hold_uncertainty
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $memory_clocks
+unset_clock_uncertainty -hold $copy_clocks
+drop_margin_between_clocks
 detailed_placement
 check_placement -verbose
 check_macros

@@ -3,8 +3,18 @@ set sdc constraints/ofe_top.func.sdc
 
 set min_routing_layer M2
 set max_routing_layer M7
+set clock_routing_layers M5-M7
 set chain_count 4
 
 # The platform gives M8 and M9 no resistance; these are the extraction
 # rules' values, which power grid analysis needs.
 set power_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# The copies' inputs are repaired for hold with this much more margin at
+# their clock pins, which the repair at SS alone otherwise leaves short at FF.
+set copy_hold_uncertainty 40
+
+# The register port's tree reaches the core tree's mean through a longer
+# chain than the core tree's own, and the two scale apart between corners.
+# Paths between the two clocks are repaired with this hold uncertainty.
+set crossing_hold_uncertainty 28

@@ -45,13 +45,13 @@ proc mean {values} {
 
 # A chain of buffers in front of a tree's root pin delays the whole tree. It
 # grows until it is within half a buffer of the delay asked for.
-proc delay_tree {root_pin name clock needed} {
+proc delay_tree {root_pin name clock needed buffer} {
     set start [late_clock_arrival $root_pin $clock]
     set first $root_pin
     set count 0
     set gained 0.0
     while {$gained < $needed} {
-        set inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $first] \
+        set inst [insert_buffer -buffer_cell $buffer -load_pins [list $first] \
             -buffer_name $name -net_name $name]
         set first [get_pins [get_full_name $inst]/A]
         incr count
@@ -115,4 +115,15 @@ proc output_net {inst} {
             return [$iterm getNet]
         }
     }
+}
+
+# hold uncertainty on the paths between the core and register port clocks
+proc hold_margin_between_clocks {value} {
+    set_clock_uncertainty -hold $value -from [get_clocks core_clk] -to [get_clocks axil_clk]
+    set_clock_uncertainty -hold $value -from [get_clocks axil_clk] -to [get_clocks core_clk]
+}
+
+proc drop_margin_between_clocks {} {
+    unset_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks axil_clk]
+    unset_clock_uncertainty -hold -from [get_clocks axil_clk] -to [get_clocks core_clk]
 }
