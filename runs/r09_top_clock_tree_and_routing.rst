@@ -1,0 +1,180 @@
+r09: clock tree and routing of the top
+======================================
+
+The top now runs past placement. ``make cts-top`` builds the clock trees and
+repairs setup and hold, ``make route-top`` routes globally and in detail and
+repairs hold again on extracted wires, and ``make final-top`` places fillers
+and writes ``ofe_top.{odb,def,v,gds,spef}`` in ``build/ofe_top/final``, with
+the layout of the partition merged into the GDS as a cell. ``make
+timing-top`` times the final layout at SS and at FF, each corner in a session
+of its own with only its own libraries and the partition's view of that
+corner loaded.
+
+The copies are the routed partition of r06. Its abstract, timing views and
+GDS were frozen in a folder of their own, and the run reads them through
+``STRIP_VIEWS`` and ``STRIP_GDS``. Synthesis and placement of the top were
+rerun against these views. The figures below are from commit e02f405.
+
+Slacks are at the slow corner with propagated clocks, the port budgets read
+again against the built tree, and from the detailed route on the extracted
+SPEF. Hold is after repair unless the row says otherwise.
+
+Figures
+-------
+
+=================================  ========  ========  =========  =============  ==========
+stage                              WNS (ps)  TNS (ps)  hold (ps)  hold TNS (ps)  area (um2)
+=================================  ========  ========  =========  =============  ==========
+detailed placement                 +43.8     0         -6.6       -760           3,155
+clock tree, before repair          -128.5    -848      -107.8     -24,344
+clock tree, after repair           -5.5      -14       +30.0      0              3,361
+global route                       +9.3      0         +20.7      0
+detailed route, extracted          +15.5     0         +24.4      0              3,478
+final layout, FF                   +153.6    0         -5.7       -39
+=================================  ========  ========  =========  =============  ==========
+
+The placement row has ideal clocks and hold before repair, as in r05. Area
+is the top's own standard-cell area with taps, without fillers, memories or
+copies.
+
+================================  ===========================================
+figure                            value
+================================  ===========================================
+registers on the core_clk tree    4,440 and 6 memories
+registers on the axil_clk tree    161
+core_clk tree                     240 buffers, estimated 307 to 321 ps
+copies' branch                    11 buffers to four pins, and one after each
+                                  clock multiplexer
+delay chains (BUFx4)              copy 0: 3, copy 1: 1, core_clk tree: 8,
+                                  axil_clk tree: 16
+top registers, core_clk           585 to 654 ps, mean 602 ps
+top registers, axil_clk           595 to 604 ps
+copies' clock pins                293 to 311 ps
+hold buffers                      1,548 at the tree, 696 after routing
+global route overflow             0
+global route wire                 525,967 um
+busiest layer                     M4, 9.9% of its tracks
+detailed route violations         0
+fillers                           2,103,478
+================================  ===========================================
+
+The first global routes leave 22,350 tracks over on 10,071 gcell edges,
+which the router clears in six further passes. The tightest gcell, at
+(461.7, 104.9) um under copy 2, reaches 117% of what detailed routing can
+fill. The GDS, 324 MB, holds the partition's layout as one cell, placed
+four times under ``ofe_top``.
+
+Clock tree
+----------
+
+The copies' models give the partition's own tree as a minimum and a maximum
+clock tree path, 248 and 338 ps at the sharpest slew. The top times a copy's
+registers at its clock pin plus the mean of the two, 293 ps.
+
+With the copies' pins on the register tree, the tree builder allowed for
+that delay but clocked the top's registers at 736 to 853 ps, about 80 ps
+after the copies' own (their pins at 370 to 420 ps), and setup missed by
+309 ps before repair. Building the copies' branch on its nets alone with the
+register tree present made it wait for that tree, which left the copies'
+pins at 525 to 603 ps.
+
+The stage therefore takes the copies' clock pins (copy 0's pin and the
+functional inputs of the three clock multiplexers) off the clock net with
+the memories, and moves each multiplexer under its copy's pin. The register
+trees of both clocks are built first, and the memories hang one level above
+their nearest leaf as in the partition. A buffer beside the ``clk`` port
+then drives the copies' own branch, which is built without waiting for the
+register tree, together with the shift clocks and the nets behind the
+multiplexers. Three steps follow, each a chain of BUFx4 in front of a root,
+grown until it is within half a buffer of its aim.
+
+* Each copy's pin is delayed to the latest one. The multiplexers put copies
+  1 to 3 up to 134 ps behind copy 0, and 4 buffers bring the four pins
+  within 18 ps.
+* The core_clk tree is delayed until the top's registers meet the copies'
+  registers on average, pin plus 293 ps, which took 8 buffers and 268 ps.
+  Had the copies been the later side, their branch would have been delayed
+  instead.
+* The axil_clk tree is delayed to the core_clk registers' mean, since paths
+  between the two clocks are timed as synchronous, which took 16 buffers
+  and 532 ps.
+
+The chains are rebuilt from the models at every run, so they follow the
+partition's latency when it changes. Paths between the copies and the top
+share only the port, so the 5% derates act on the whole tree on both sides,
+and the depth of the tree costs slack directly.
+
+Trials
+------
+
+Each trial ran from the same placement through the final layout.
+
+=====================================  ============  ==========  ========  =========  ============  =============
+tree                                   top           copy pins   setup     hold       hold buffers  FF hold (ps)
+                                       registers     (ps)        (ps)      (ps)
+                                       (ps)
+=====================================  ============  ==========  ========  =========  ============  =============
+RVT buffers, copies evened out         710 to 828    468 to 480  -25.6     +13.1      3,564         -17.2, TNS -741
+SLVT buffers, trunks on M5 to M7,      585 to 654    293 to 311  +6.8      +21.4      2,173         -11.5, TNS -393
+40 ps hold margin at the copies
+as above, SLVT delay chains            about 600     about 300   +4.5      +20.4      not counted   -26.2, TNS -1,949
+RVT delay chains, 20 ps more hold      585 to 654    293 to 311  +15.5     +24.4      2,244         -5.7, TNS -39
+margin between the two clocks
+=====================================  ============  ==========  ========  =========  ============  =============
+
+Setup and hold are at SS after routing, FF hold on the final layout. In the
+first trial the worst setup paths ran from copy 3's tail flops to the scan
+outputs, and the tail flop was clocked at 831 ps with the late derate against
+692 ps at the reference register after the common-path credit. In the second,
+the worst FF misses were on paths from the register bank to the
+core-domain shadows, whose two trees reach the same mean through chains of
+different length. SLVT chains moved the worst misses to the copies' outputs
+into the exchange relays instead, which fits the partition's own tree
+being of RVT cells.
+
+Worst paths
+-----------
+
+==========================================  ==================================  ======
+from                                        to                                  slack
+==========================================  ==================================  ======
+``s_prior_tdata[116]``                      ``u_frame.u_prior_in.pin_data``     +15.5
+``u_frame.cfg_meas_noise[16]``              ``u_strip3``                        +19.7
+``u_strip0``                                ``u_postmerge.copy[0].data[119]``   +25.6
+==========================================  ==================================  ======
+
+These are setup at SS after routing. Before repair at the tree the worst
+were ``u_strip0`` into the posterior merge's ready flag (-128.5 ps) and the
+shadow registers into copy 3 (-73.8 ps). The worst hold before repair is on
+the stream inputs into their first registers (-107.8 ps at
+``s_prior_tdata[116]``): each input has a minimum delay of 0 from the mean
+arrival, and the early and late derates on a tree of about 600 ps open a gap
+of up to about 60 ps at the registers.
+
+At FF the final layout misses hold by 5.7 ps, with a TNS of -39 ps. The
+worst are write data of ``u_postmerge.u_mem1`` (-5.7 ps) and
+of the row and prior buffers (-1.6 ps), whose typical-only view keeps its
+hold time at FF, and one input of copy 2 (-2.8 ps). The flow repairs hold at
+SS only.
+
+Sign-off trial
+--------------
+
+``signoff run`` with ``--only slack,clocks,routing,lvs -j 4`` ran on a copy
+of ``signoff/ofe_top.toml`` that names this run's files and the frozen
+views.
+
+A first trial on the layout of the first row of the table was stopped after
+the functional mode's timing at SS and FF, to make room for the later
+trials. Sign-off's own extraction read the functional mode at SS at -11.2 ps
+setup (``scan_in[29]`` into copy 3's head flop) and +29.5 ps hold, and at FF
+at -37.8 ps hold on the inputs of copy 2, about 20 ps worse than the flow's
+own FF timing read it. The 40 ps hold margin at the copies' pins comes from
+that figure.
+
+Not run
+-------
+
+The typical corner beyond sign-off's own, a hold repair at FF, equivalence
+of the routed netlist, the design rule deck, IR drop with the bumps as
+sources, and the shift and capture modes beyond the sign-off trial.
