@@ -76,7 +76,7 @@ set_propagated_clock [all_clocks]
 check_top_constraints
 estimate_parasitics -placement
 
-# The multiplexers and the distance from the port leave copy 0 up to 170 ps
+# The multiplexers and the distance from the port leave copy 0 up to 130 ps
 # ahead of copy 3, so each copy's pin is delayed to the latest.
 set copy_arrivals [lmap copy {0 1 2 3} {late_clock_arrival [get_pins u_strip$copy/clk] core_clk}]
 set latest [tcl::mathfunc::max {*}$copy_arrivals]
