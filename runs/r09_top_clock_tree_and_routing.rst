@@ -160,21 +160,39 @@ SS only.
 Sign-off trial
 --------------
 
-``signoff run`` with ``--only slack,clocks,routing,lvs -j 4`` ran on a copy
-of ``signoff/ofe_top.toml`` that names this run's files and the frozen
-views.
+``signoff run`` with ``--only slack,clocks,routing,lvs -j 4`` ran twice on a
+copy of ``signoff/ofe_top.toml`` that names this run's files and the frozen
+views. Neither run finished. Each timing session of a mode and corner took
+about five minutes on the shared machine. The first run, on the layout of
+the RVT tree, was stopped after the functional mode at SS and FF to make
+room for the later trials. The second, on the final layout, was stopped in
+the routing check when the machine had no free memory left, about 15 GB of
+it held by this run. The clocks, routing and lvs checks have no verdict from
+either run.
 
-A first trial on the layout of the first row of the table was stopped after
-the functional mode's timing at SS and FF, to make room for the later
-trials. Sign-off's own extraction read the functional mode at SS at -11.2 ps
-setup (``scan_in[29]`` into copy 3's head flop) and +29.5 ps hold, and at FF
-at -37.8 ps hold on the inputs of copy 2, about 20 ps worse than the flow's
-own FF timing read it. The 40 ps hold margin at the copies' pins comes from
-that figure.
+=========================================  ================  ==================================
+layout                                     mode and corner   figure
+=========================================  ================  ==================================
+RVT tree (aec72f2)                         func, SS          setup -11.2 ps (``scan_in[29]``
+                                                             into copy 3's head flop),
+                                                             hold +29.5 ps
+RVT tree (aec72f2)                         func, FF          hold -37.8 ps, inputs of copy 2
+SLVT tree (e02f405)                        func, SS          setup +11.0 ps
+                                                             (``s_prior_tdata[116]``), hold
+                                                             +23.4 ps, slew, capacitance,
+                                                             pulse width and the copies'
+                                                             minimum period met
+=========================================  ================  ==================================
+
+On the first layout, sign-off's own extraction read FF hold about 20 ps
+worse than the flow's own FF timing did (-37.8 ps against -17.2 ps), and the
+40 ps hold margin at the copies' pins comes from that figure. The copies'
+minimum period, which their view gives as 934.3 ps, leaves 8.7 ps at the
+943 ps clock.
 
 Not run
 -------
 
-The typical corner beyond sign-off's own, a hold repair at FF, equivalence
-of the routed netlist, the design rule deck, IR drop with the bumps as
-sources, and the shift and capture modes beyond the sign-off trial.
+Sign-off's FF, typical, shift and capture timing of the final layout, its
+clocks, routing and lvs checks, a hold repair at FF, equivalence of the
+routed netlist, the design rule deck and IR drop with the bumps as sources.
