@@ -125,6 +125,7 @@ set_clock_uncertainty -hold $copy_hold_uncertainty $copy_clocks
 hold_margin_between_clocks $crossing_hold_uncertainty
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+join_scan_hop_inputs
 unset_clock_uncertainty -hold $memory_clocks
 unset_clock_uncertainty -hold $copy_clocks
 drop_margin_between_clocks

@@ -11,6 +11,17 @@ hold_margin_between_clocks $crossing_hold_uncertainty
 repair_routed_hold $routed_hold_margin $folder/route.drc.rpt
 unset_clock_uncertainty -hold $copy_clocks
 drop_margin_between_clocks
+
+# The repair on extracted wires buffers more head and tail flops' data inputs
+# alone. Their scan inputs move too, and the touched nets are routed again.
+global_route -start_incremental
+foreach net [lsort -unique [join_scan_hop_inputs]] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $folder/route.drc.rpt
 check_placement -verbose
 
 # Extraction drops the router's patches, so the layout is saved before it.

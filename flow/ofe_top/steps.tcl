@@ -127,3 +127,21 @@ proc drop_margin_between_clocks {} {
     unset_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks axil_clk]
     unset_clock_uncertainty -hold -from [get_clocks axil_clk] -to [get_clocks core_clk]
 }
+
+# Hold repair buffers a head or tail flop's data input alone, as its scan
+# input has no hold check in the functional mode. The scan input is moved
+# behind the same buffer, so that the flop still shifts its data input.
+proc join_scan_hop_inputs {} {
+    set touched {}
+    foreach inst [[block] getInsts] {
+        if {![string match u_scan_hop* [$inst getName]]} continue
+        set data [$inst findITerm D]
+        set scan [$inst findITerm SI]
+        if {$data eq "NULL" || $scan eq "NULL" || [$data getNet] eq [$scan getNet]} continue
+        lappend touched [$scan getNet] [$data getNet]
+        $scan disconnect
+        $scan connect [$data getNet]
+    }
+    puts "scan: [expr {[llength $touched] / 2}] head and tail flops take their scan input behind their data input's hold buffer"
+    return $touched
+}
