@@ -29,6 +29,6 @@ run                                              commit     level      stage rea
 :ref:`r08 <r08>`                                 aadddc5    partition  detailed route      10.5      0         10.2 FF    0         0      11,908
 :ref:`r08 <r08>`                                 aadddc5    partition  sign-off (part)     16.3      0         9.7 FF     0         0      11,908
 :doc:`r09 <r09_top_clock_tree_and_routing>`      aec72f2    top        detailed route      -25.6     -62       13.1       0         0      3,677
-:doc:`r09 <r09_top_clock_tree_and_routing>`      e02f405    top        clock tree          -5.5      -14       30.0                        3,361
-:doc:`r09 <r09_top_clock_tree_and_routing>`      e02f405    top        detailed route      15.5      0         24.4       0         0      3,478
+:doc:`r09 <r09_top_clock_tree_and_routing>`      af8418b    top        clock tree          -5.5      -14       30.0                        3,361
+:doc:`r09 <r09_top_clock_tree_and_routing>`      af8418b    top        detailed route      3.8       0         24.8       0         0      3,478
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========

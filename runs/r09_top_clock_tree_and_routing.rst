@@ -13,7 +13,7 @@ corner loaded.
 The copies are the routed partition of r06. Its abstract, timing views and
 GDS were frozen in a folder of their own, and the run reads them through
 ``STRIP_VIEWS`` and ``STRIP_GDS``. Synthesis and placement of the top were
-rerun against these views. The figures below are from commit e02f405.
+rerun against these views. The figures below are from commit af8418b.
 
 Slacks are at the slow corner with propagated clocks, the port budgets read
 again against the built tree, and from the detailed route on the extracted
@@ -28,9 +28,9 @@ stage                              WNS (ps)  TNS (ps)  hold (ps)  hold TNS (ps) 
 detailed placement                 +43.8     0         -6.6       -760           3,155
 clock tree, before repair          -128.5    -848      -107.8     -24,344
 clock tree, after repair           -5.5      -14       +30.0      0              3,361
-global route                       +9.3      0         +20.7      0
-detailed route, extracted          +15.5     0         +24.4      0              3,478
-final layout, FF                   +153.6    0         -5.7       -39
+global route                       +6.0      0         +20.0      0
+detailed route, extracted          +3.8      0         +24.8      0              3,478
+final layout, FF                   +162.3    0         -6.0       -51
 =================================  ========  ========  =========  =============  ==========
 
 The placement row has ideal clocks and hold before repair, as in r05. Area
@@ -50,17 +50,17 @@ delay chains (BUFx4)              copy 0: 3, copy 1: 1, core_clk tree: 8,
 top registers, core_clk           585 to 654 ps, mean 602 ps
 top registers, axil_clk           595 to 604 ps
 copies' clock pins                293 to 311 ps
-hold buffers                      1,548 at the tree, 696 after routing
+hold buffers                      1,548 at the tree, 702 after routing
 global route overflow             0
-global route wire                 525,967 um
+global route wire                 526,225 um
 busiest layer                     M4, 9.9% of its tracks
 detailed route violations         0
-fillers                           2,103,478
+fillers                           2,103,513
 ================================  ===========================================
 
-The first global routes leave 22,350 tracks over on 10,071 gcell edges,
+The first global routes leave 22,515 tracks over on 10,131 gcell edges,
 which the router clears in six further passes. The tightest gcell, at
-(461.7, 104.9) um under copy 2, reaches 117% of what detailed routing can
+(462.8, 103.7) um under copy 2, reaches 118% of what detailed routing can
 fill. The GDS, 324 MB, holds the partition's layout as one cell, placed
 four times under ``ofe_top``.
 
@@ -120,6 +120,9 @@ SLVT buffers, trunks on M5 to M7,      585 to 654    293 to 311  +6.8      +21.4
 as above, SLVT delay chains            about 600     about 300   +4.5      +20.4      not counted   -26.2, TNS -1,949
 RVT delay chains, 20 ps more hold      585 to 654    293 to 311  +15.5     +24.4      2,244         -5.7, TNS -39
 margin between the two clocks
+as above, scan inputs of the head      585 to 654    293 to 311  +3.8      +24.8      2,250         -6.0, TNS -51
+and tail flops joined to their data
+inputs
 =====================================  ============  ==========  ========  =========  ============  =============
 
 Setup and hold are at SS after routing, FF hold on the final layout. In the
@@ -138,9 +141,9 @@ Worst paths
 ==========================================  ==================================  ======
 from                                        to                                  slack
 ==========================================  ==================================  ======
-``s_prior_tdata[116]``                      ``u_frame.u_prior_in.pin_data``     +15.5
-``u_frame.cfg_meas_noise[16]``              ``u_strip3``                        +19.7
-``u_strip0``                                ``u_postmerge.copy[0].data[119]``   +25.6
+``u_frame.cfg_meas_noise[8]``               ``u_strip3``                        +3.8
+``u_priordist.return_select``               ``u_priordist.copy[3].out_data``    +4.5
+``u_priordist.return_select``               ``u_priordist.copy[2].out_data``    +5.1
 ==========================================  ==================================  ======
 
 These are setup at SS after routing. Before repair at the tree the worst
@@ -151,11 +154,21 @@ the stream inputs into their first registers (-107.8 ps at
 arrival, and the early and late derates on a tree of about 600 ps open a gap
 of up to about 60 ps at the registers.
 
-At FF the final layout misses hold by 5.7 ps, with a TNS of -39 ps. The
-worst are write data of ``u_postmerge.u_mem1`` (-5.7 ps) and
-of the row and prior buffers (-1.6 ps), whose typical-only view keeps its
-hold time at FF, and one input of copy 2 (-2.8 ps). The flow repairs hold at
-SS only.
+At FF the final layout misses hold by 6.0 ps, with a TNS of -51 ps. The
+worst are write data of ``u_postmerge.u_mem1`` (-6.0 ps), whose
+typical-only view keeps its hold time at FF, and inputs of copy 2 (-3.7 ps).
+The flow repairs hold at SS only.
+
+Target check
+------------
+
+``make check-targets`` on the routed DEF first failed one target: 10 of the
+56 head and tail flops no longer took their data input in shift. Hold
+repair had buffered their data inputs alone, since their scan inputs have
+no hold check in the functional mode. The stage now moves each such scan
+input behind the same buffer, after the repair at the tree and again after
+the repair on extracted wires, which touched 7 more and whose nets are then
+routed again. The check passes every target on the routed DEF.
 
 Sign-off trial
 --------------
@@ -165,9 +178,10 @@ copy of ``signoff/ofe_top.toml`` that names this run's files and the frozen
 views. Neither run finished. Each timing session of a mode and corner took
 about five minutes on the shared machine. The first run, on the layout of
 the RVT tree, was stopped after the functional mode at SS and FF to make
-room for the later trials. The second, on the final layout, was stopped in
-the routing check when the machine had no free memory left, about 15 GB of
-it held by this run. The clocks, routing and lvs checks have no verdict from
+room for the later trials. The second, on the layout of e02f405 before the
+scan inputs were joined, was stopped in the routing check when the machine
+had no free memory left, about 15 GB of it held by this run. The final
+layout has had no sign-off run. The clocks, routing and lvs checks have no verdict from
 either run.
 
 =========================================  ================  ==================================
@@ -177,8 +191,8 @@ RVT tree (aec72f2)                         func, SS          setup -11.2 ps (``s
                                                              into copy 3's head flop),
                                                              hold +29.5 ps
 RVT tree (aec72f2)                         func, FF          hold -37.8 ps, inputs of copy 2
-SLVT tree (e02f405)                        func, SS          setup +11.0 ps
-                                                             (``s_prior_tdata[116]``), hold
+SLVT tree, before the scan inputs of the   func, SS          setup +11.0 ps
+head and tail flops were joined (e02f405)                    (``s_prior_tdata[116]``), hold
                                                              +23.4 ps, slew, capacitance,
                                                              pulse width and the copies'
                                                              minimum period met
