@@ -36,7 +36,9 @@ TOP_RTL := $(call design_files,ofe_top)
 BUILD := build
 STRIP := $(BUILD)/ofe_strip
 TOP := $(BUILD)/ofe_top
-FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) $(wildcard tools/*.tcl) flow/flow.mk tools/tools.mk
+# the top's own tool procedures count only in the top's stages
+TOP_TOOL_SCRIPTS := tools/top_layout.tcl
+FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) $(filter-out $(TOP_TOOL_SCRIPTS),$(wildcard tools/*.tcl)) flow/flow.mk tools/tools.mk
 
 .PHONY: synth-strip gpl-strip place-strip views-strip cts-strip route-strip final-strip views-final-strip synth-top place-top gpl-top check-targets FORCE
 FORCE:

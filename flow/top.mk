@@ -1,9 +1,14 @@
 # clock tree, routing and layout of the top
 .PHONY: cts-top grt-top route-top final-top timing-top
 
-TOP_ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/ofe_top/setup.tcl $(wildcard constraints/ofe_top.*) \
-	$(EXTRA_LEFS_ofe_top) $(EXTRA_LIBS_ofe_top)
-TOP_ROUTE_CONTENT := $(CELL_LEFS) $(SS_LIBS) $(DONT_USE) $(PLATFORM_DIR)/rcx_patterns.rules
+TOP_ROUTE_INPUTS := $(FLOW_SCRIPTS) $(TOP_TOOL_SCRIPTS) flow/ofe_top/setup.tcl $(wildcard constraints/ofe_top.*) \
+	$(EXTRA_LEFS_ofe_top) $(EXTRA_LIBS_ofe_top) $(STRIP_VIEWS)/ofe_strip_FF.lib
+TOP_ROUTE_CONTENT := $(CELL_LEFS) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(PLATFORM_DIR)/rcx_patterns.rules
+
+# The tree is built and timed at the slow corner alone, since its delay
+# chains are sized from latencies that several corners would mix. Routing
+# and the routed hold repair time the fast corner as well.
+TOP_FAST_LIBS := $(FF_LIBS) $(STRIP_VIEWS)/ofe_strip_FF.lib
 
 $(TOP)/cts/inputs.sha: $(TOP)/detailed/detailed.odb FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/cts.tcl,$(TOP_ROUTE_CONTENT))
@@ -13,19 +18,19 @@ $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha
 $(TOP)/grt/inputs.sha: $(TOP)/cts/cts.odb FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/grt.tcl,$(TOP_ROUTE_CONTENT))
 $(TOP)/grt/grt.odb: $(TOP)/grt/inputs.sha
-	$(call run_stage,ofe_top,grt,grt,$(TOP)/cts/cts.odb)
+	$(call run_stage,ofe_top,grt,grt,$(TOP)/cts/cts.odb,$(TOP_FAST_LIBS))
 
 $(TOP)/route/inputs.sha: $(TOP)/grt/grt.odb FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/route.tcl,$(TOP_ROUTE_CONTENT))
 $(TOP)/route/route.odb: $(TOP)/route/inputs.sha
-	$(call run_stage,ofe_top,route,route,$(TOP)/grt/grt.odb)
+	$(call run_stage,ofe_top,route,route,$(TOP)/grt/grt.odb,$(TOP_FAST_LIBS))
 
 # The final stage merges each copy's layout into the top's GDS.
 $(TOP)/final/inputs.sha: $(TOP)/route/route.odb $(STRIP_GDS) FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/final.tcl,$(TOP_ROUTE_CONTENT) $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds))
 $(TOP)/final/ofe_top.odb: export BLOCK_GDS := $(STRIP_GDS)
 $(TOP)/final/ofe_top.odb: $(TOP)/final/inputs.sha
-	$(call run_stage,ofe_top,final,final,$(TOP)/route/route.odb)
+	$(call run_stage,ofe_top,final,final,$(TOP)/route/route.odb,$(TOP_FAST_LIBS))
 
 cts-top: $(TOP)/cts/cts.odb
 grt-top: $(TOP)/grt/grt.odb

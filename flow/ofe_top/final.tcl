@@ -19,5 +19,5 @@ write_top_layout $folder/$design.gds $::env(BLOCK_GDS)
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $folder/$design.spef
-read_spef $folder/$design.spef
+read_parasitics $folder/$design.spef
 write_timing_reports final

@@ -29,5 +29,5 @@ save_stage route
 set stage_saved 1
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $folder/route.spef
-read_spef $folder/route.spef
+read_parasitics $folder/route.spef
 write_timing_reports route
