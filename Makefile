@@ -6,7 +6,7 @@ include tools/sim.mk
 include flow/flow.mk
 include scripts/reports.mk
 
-.PHONY: test install model cases units bench signoff strip-sources top-sources
+.PHONY: test install model cases units bench signoff strip-sources top-sources pictures
 
 # the command that CI runs
 test: install
@@ -42,6 +42,15 @@ top-sources: $(TOP)/pdn/pdn.odb
 	TOP_DEF=$(TOP)/pdn/pdn.def OUT=signoff/ofe_top.sources.toml \
 	LEF_FILES="$(CELL_LEFS) $(STRIP_VIEWS)/ofe_strip.lef" \
 	openroad -exit -no_init scripts/top_sources.tcl
+
+# layout pictures of both routed levels for the documents, from the layouts
+# as they stand (nothing is rebuilt)
+pictures:
+	for level in ofe_strip ofe_top; do \
+		QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$$level/final/$$level.def IMAGE=$$(mktemp -d)/$$level.png \
+		LEF_FILES="$(CELL_LEFS) $(STRIP_VIEWS)/ofe_strip.lef" \
+		bash -c 'openroad -exit -no_init scripts/picture.tcl > $$(dirname $$IMAGE)/picture.log 2>&1 && test -s $$IMAGE && cp $$IMAGE doc/images/'$$level'_routed.png' || exit 1; \
+	done
 
 # Every level as far as the flow reaches, then sign-off and the project's own
 # scripts. The top has no routed database yet, so its runs fail until it has.
