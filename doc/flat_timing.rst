@@ -80,7 +80,8 @@ when any of these holds:
 For setup and hold the session prints WNS, TNS, the failing endpoints
 against all endpoints, and the five worst paths with start and end. The
 make target then fails any mode and corner whose session did not end with
-its ``flat: timed`` line.
+its ``flat: timed`` line. A missing partition SPEF and a copy of the func
+constraints with a misspelled port (``test_mod``) were each seen to fail.
 
 Scan hops
 ---------
@@ -151,17 +152,17 @@ func     FF      +123.0     0             0                 -15.1     -676.3    
 shift    SS      +254.3     0             0                 -81.1     -185.7       3 of 158,175
 shift    FF      +692.9     0             0                 -43.1     -123.4       5 of 158,175
 capture  SS      -53.3      -4,749.3      139 of 158,175    -81.1     -194.8       4 of 158,175
-capture  FF
+capture  FF      +123.0     0             0                 -43.1     -776.6       192 of 158,175
 =======  ======  =========  ============  ================  ========  ===========  ===============
 
 Setup at SS misses only on the prior stream's input pins
 (``s_prior_tdata`` into ``u_frame.u_prior_in.pin_data``), which are port
-paths and count from the flat mean arrival. Hold at FF in func misses on
-the paths from the row and prior distributors' output registers into the
-copies' input registers (``u_rowdist.copy[2].out_data[31]`` to
+paths and count from the flat mean arrival. Hold at FF in func and capture
+misses worst on the paths from the row and prior distributors' output
+registers into the copies' input registers (``u_rowdist.copy[2].out_data[31]`` to
 ``u_strip2/u_pix.entry[1][31]`` at -15.1 ps), which only flat timing sees
-with both sides' trees. Hold in shift and capture misses on the reset pins
-into their synchronizers, again port paths.
+with both sides' trees. Hold in shift and capture also misses on the reset
+pins into their synchronizers, again port paths.
 
 Every session also fails its annotation check on one net of the top. The
 lockup latch that scan stitching adds after ``u_regs.noise_field[15]``
