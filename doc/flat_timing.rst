@@ -207,3 +207,42 @@ setup was +88.4 ps, hold -234.6 ps at 479 endpoints (worst on the reset
 and pixel stream pins), and the tail hops of copy 0 missed hold by up to 150.6 ps,
 because the copy's registers were clocked 225 ps ahead of the tail flops.
 The routed top brings them to +117.2 ps.
+
+Clock figures
+~~~~~~~~~~~~~
+
+Late arrivals at SS in ps, from ``make clock-targets`` on the same inputs.
+The partition alone is read with its own SPEF and constraints.
+
+===================  ==============  =========  =====================  ======
+level                clock           registers  min, mean, max         skew
+===================  ==============  =========  =====================  ======
+partition            core_clk        18,082     335.8, 344.6, 392.4    56.6
+partition, memories  core_clk        6          309.7, 315.0, 324.2    14.5
+top, own             core_clk        4,378      735.7, 748.8, 830.4    94.7
+top, own             axil_clk        161        748.0, 759.8, 760.6    12.5
+u_strip0             core_clk        18,082     791.2, 800.0, 847.8    56.6
+u_strip1             core_clk        18,082     794.8, 803.6, 851.4    56.6
+u_strip2             core_clk        18,082     782.3, 791.1, 839.0    56.6
+u_strip3             core_clk        18,082     781.7, 790.5, 838.3    56.6
+u_strip1             shift_clk1      12,858     735.0, 743.6, 790.8    55.8
+u_strip2             shift_clk2      12,858     777.9, 786.5, 833.7    55.8
+u_strip3             shift_clk3      12,858     904.6, 913.2, 960.4    55.8
+===================  ==============  =========  =====================  ======
+
+In shift the copies' registers behind clock gates have no clock, so fewer
+are counted. The phases are 1,250 ps apart at their sources. The hold
+windows of the hops, from the mean latencies, are below.
+
+=========  ==========================  ==============  ==============
+copy       launch, copy / head / tail  head window     tail window
+=========  ==========================  ==============  ==============
+u_strip1   1,993.6 / 786.9 / 787.4     3,793.3 (PASS)  1,206.2 (FAIL)
+u_strip2   3,286.5 / 771.7 / 771.1     2,485.2 (PASS)  2,515.4 (PASS)
+u_strip3   4,663.2 / 817.7 / 779.2     1,154.4 (FAIL)  3,884.1 (PASS)
+=========  ==========================  ==============  ==============
+
+Copy 1's registers are clocked 43.8 ps earlier than the tail flops beside
+it, and copy 3's 95.5 ps later than its head flops, so those two windows
+fall short of 1,250 ps. The hold slack of these copies' hops stays above
+1,230 ps at both corners.
