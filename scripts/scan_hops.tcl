@@ -42,33 +42,28 @@ proc trace_head {pin} {
     return ""
 }
 
-# The tail flop may take the copy's output on its data and its scan input.
+# The tail flop may take the copy's output on its data and its scan input,
+# each through hold buffers of its own.
 proc trace_tail {pin copy} {
     set boundary {}
-    for {set step 0} {$step < 16} {incr step} {
-        set cells {}
+    set pending [list $pin]
+    for {set step 0} {$step < 64 && [llength $pending] > 0} {incr step} {
+        set pin [lindex $pending 0]
+        set pending [lrange $pending 1 end]
         foreach load [net_pins $pin input] {
-            if {![string match $copy/* [get_full_name $load]]} {
-                set cell [get_cells -of_objects $load]
-                dict set cells [get_full_name $cell] $cell
-                if {$step == 0} {
-                    lappend boundary $load
-                }
+            if {[string match $copy/* [get_full_name $load]]} continue
+            if {$step == 0} {
+                lappend boundary $load
             }
-        }
-        dict for {name cell} $cells {
-            if {[dict exists $::registers $name]} {
+            set cell [get_cells -of_objects $load]
+            if {[dict exists $::registers [get_full_name $cell]]} {
                 return [list $cell $boundary]
             }
+            if {![is_repeater $cell]} {
+                return ""
+            }
+            lappend pending [get_pins -of_objects $cell -filter "direction == output"]
         }
-        if {[dict size $cells] != 1} {
-            return ""
-        }
-        set cell [dict values $cells]
-        if {![is_repeater $cell]} {
-            return ""
-        }
-        set pin [get_pins -of_objects $cell -filter "direction == output"]
     }
     return ""
 }
