@@ -132,7 +132,10 @@ The top's port budgets count from the register nearest the mean clock
 arrival. In a flat session that mean covers the copies' registers as well as
 the top's own, about 75,000 of them against 4,600, so the top's port paths
 are timed against another reference than in the top's sign-off, which sees
-each copy as a macro and leaves it out. Port slacks of the flat run are
+each copy as a macro and leaves it out. At SS in func that mean is about
+794 ps in the flat design against 749 ps for the top's own registers
+(figures below), so input paths lose about 45 ps of setup and gain as much
+hold, and output paths the other way round. Port slacks of the flat run are
 therefore not those of sign-off, and the flat run is read for the paths
 between the levels.
 
