@@ -164,7 +164,8 @@ proc lockup_latch {flop net} {
     set latch [odb::dbInst_create [block] $master $name]
     [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
     [$latch findITerm D] connect $net
-    set output [odb::dbNet_create [block] $name]
+    # Verilog gives instances and nets one name space
+    set output [odb::dbNet_create [block] ${name}_q]
     [$latch findITerm Q] connect $output
     return $output
 }
