@@ -46,15 +46,17 @@ proc trace_head {pin} {
 # each through hold buffers of its own.
 proc trace_tail {pin copy} {
     set boundary {}
+    foreach load [net_pins $pin input] {
+        if {![string match $copy/* [get_full_name $load]]} {
+            lappend boundary $load
+        }
+    }
     set pending [list $pin]
     for {set step 0} {$step < 64 && [llength $pending] > 0} {incr step} {
         set pin [lindex $pending 0]
         set pending [lrange $pending 1 end]
         foreach load [net_pins $pin input] {
             if {[string match $copy/* [get_full_name $load]]} continue
-            if {$step == 0} {
-                lappend boundary $load
-            }
             set cell [get_cells -of_objects $load]
             if {[dict exists $::registers [get_full_name $cell]]} {
                 return [list $cell $boundary]
