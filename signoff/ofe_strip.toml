@@ -1,4 +1,4 @@
-include = ["signoff/ofe_strip.limits.toml", "signoff/ofe_strip.$ir.limits.toml", "signoff/ofe_strip.sources.toml"]
+include = ["signoff/ofe_strip.limits.toml", "signoff/ofe_strip.$ir.limits.toml", "signoff/ofe_strip.sources.toml", "signoff/workload.$ir.toml"]
 name = "ofe_strip-$ir"
 design = "designs/ofe_strip.json"
 

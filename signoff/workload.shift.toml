@@ -1,0 +1,5 @@
+# Shift power and IR come from the bench's scan-shift stimulus: every chain
+# shifting at 5 ns, the copies on their four phases. It is not one of the
+# bench's test runs.
+[power]
+workload = "test=shift +period_ns=5"
