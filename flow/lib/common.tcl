@@ -187,3 +187,59 @@ proc hang_above_nearest_leaf {pin root} {
     $pin connect $best
     puts "clock: [[$pin getInst] getName] joins [$best getName], [format %.1f [microns $best_distance]] um from its register"
 }
+
+# x centres of a supply net's straps on one layer, with their y extents
+proc strap_columns {net_name layer} {
+    set columns {}
+    foreach swire [[[block] findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} continue
+            if {[[$sbox getTechLayer] getName] ne $layer} continue
+            lappend columns [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [$sbox yMin] [$sbox yMax]]
+        }
+    }
+    return $columns
+}
+
+# A clock buffer switches every cycle and draws the most current of any
+# cell. Where a row ends at a macro's halo, the first strap into the row can
+# be a whole strap pitch away, and the rail drop to a clock buffer there was
+# 3.4 mV against 2.5 allowed. Clock buffers farther than the limit from the
+# nearest strap within their row move onto it.
+proc move_clock_buffers_to_straps {layer limit} {
+    set columns [strap_columns VDD $layer]
+    set rows [[block] getRows]
+    set moved 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match BUFx* [$master getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        set box [$inst getBBox]
+        set width [$master getWidth]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set segment ""
+        foreach row $rows {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+                set segment $row_box
+                break
+            }
+        }
+        if {$segment eq ""} continue
+        set nearest ""
+        foreach column $columns {
+            lassign $column x y0 y1
+            if {$y0 > [$box yMin] || $y1 < [$box yMax]} continue
+            if {$x - $width / 2 < [$segment xMin] || $x + $width / 2 > [$segment xMax]} continue
+            if {$nearest eq "" || abs($x - $centre) < abs($nearest - $centre)} {
+                set nearest $x
+            }
+        }
+        if {$nearest eq "" || abs($nearest - $centre) <= [dbu $limit]} continue
+        $inst setLocation [expr {$nearest - $width / 2}] [$box yMin]
+        incr moved
+    }
+    puts "clock: $moved clock buffers moved onto the $layer straps"
+    return $moved
+}

@@ -19,6 +19,7 @@ build_clock_tree BUFx12_ASAP7_75t_R {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_
 foreach {inst net} $memories {
     hang_above_nearest_leaf [$inst findITerm clk] $net
 }
+move_clock_buffers_to_straps M5 $clock_buffer_strap_distance
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $::env(STAGE_DIR)/cts.skew.rpt
