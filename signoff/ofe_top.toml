@@ -76,6 +76,26 @@ name = ["axil_rst_n"]
 modes = ["capture"]
 input_ns = [0.0, 0.943]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a top chain passes from core_clk registers to axil_clk registers, so that shift holds across the two trees"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every register access completes with an OKAY response (doc/interface.rst)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "the widest writable register field is 19 bits (bits 18:0), so write data above bit 18 and the strobe of byte 3 are not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_pix_tlast", "s_prior_tlast"]
+reason = "the block counts beats by the frame height register and does not check tlast on its input streams (doc/interface.rst)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ofe_top.func.sdc"]
