@@ -59,16 +59,39 @@ module ofe_tb;
     end
   end
 
-  // The tester's shift clocks run at 100 MHz throughout. test_mode is low,
-  // so they must never reach the copies.
-  logic scan_clk = 1'b0;
+  // The tester's shift clocks run at 100 MHz with test_mode low, and must
+  // never reach the copies. The shift run gives them clk's period instead,
+  // one, two and three quarters of it behind clk, so that the four copies
+  // shift on four phases.
+  logic [3:1] scan_clk = 3'b000;
 
-  initial begin
-    forever begin
-      #5.0;
-      scan_clk = ~scan_clk;
+  task automatic drive_scan_clock(int phase);
+    string name;
+    wait (period_ps > 0);
+    if ($value$plusargs("test=%s", name) && name == "shift") begin
+      #((period_ps - period_ps / 2 + phase * period_ps / 4) / 1000.0);
+      forever begin
+        scan_clk[phase] = 1'b1;
+        #((period_ps / 2) / 1000.0);
+        scan_clk[phase] = 1'b0;
+        #((period_ps - period_ps / 2) / 1000.0);
+      end
+    end else begin
+      forever begin
+        #5.0;
+        scan_clk[phase] = ~scan_clk[phase];
+      end
     end
-  end
+  endtask
+
+  initial
+    drive_scan_clock(1);
+
+  initial
+    drive_scan_clock(2);
+
+  initial
+    drive_scan_clock(3);
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -90,6 +113,7 @@ module ofe_tb;
   wire m_post_tvalid;
   logic m_post_tready = 1'b0;
   bit outputs_known = 0;
+  bit ports_judged = 1;
   wire m_post_tlast;
   wire m_post_tuser;
 
@@ -111,6 +135,9 @@ module ofe_tb;
   wire s_axil_rvalid;
   logic s_axil_rready = 1'b1;
   wire irq;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = 32'h0;
   wire [31:0] scan_out;
 
   assign in_ready = {s_prior_tready, s_pix_tready};
@@ -153,12 +180,12 @@ module ofe_tb;
     .s_axil_rvalid(s_axil_rvalid),
     .s_axil_rready(s_axil_rready),
     .irq(irq),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_clk1(scan_clk),
-    .scan_clk2(scan_clk),
-    .scan_clk3(scan_clk),
-    .scan_in(32'h0),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_clk1(scan_clk[1]),
+    .scan_clk2(scan_clk[2]),
+    .scan_clk3(scan_clk[3]),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -634,11 +661,11 @@ module ofe_tb;
   logic [129:0] held_beat;
 
   always @(posedge clk) begin
-    if (core_in_reset()) begin
+    if (ports_judged && core_in_reset()) begin
       if (s_pix_tready !== 1'b0 || s_prior_tready !== 1'b0 || m_post_tvalid !== 1'b0)
         report_error($sformatf("core reset: s_pix_tready %b s_prior_tready %b m_post_tvalid %b must be low during the reset and the %0d cycles after it",
                                s_pix_tready, s_prior_tready, m_post_tvalid, RING_CLEAR_CYCLES));
-    end else if (held_valid && rst_n && !core_reset_arriving()) begin
+    end else if (ports_judged && held_valid && rst_n && !core_reset_arriving()) begin
       if (m_post_tvalid !== 1'b1)
         report_error("protocol: m_post_tvalid fell before m_post_tready");
       else if ({m_post_tuser, m_post_tlast, m_post_tdata} !== held_beat)
@@ -1460,6 +1487,42 @@ module ofe_tb;
     finish_traffic();
   endtask
 
+  // scan shift
+  localparam int SHIFT_CYCLES = 2000;
+
+  // Fill the chains with random bits before the measured cycles. The longest
+  // chain, through a copy, holds 2,586 flops.
+  localparam int SHIFT_FILL_CYCLES = 2600;
+
+  // A power stimulus, not a test. The chains exist only in the routed
+  // netlists, so at RTL nothing of the design's is checked here. Shifting
+  // scrambles every register of a netlist, so the port checks stop before
+  // test_mode rises and stay off to the end.
+  task automatic run_shift();
+    apply_resets();
+    repeat (CORE_GRACE)
+      @(negedge clk);
+    ports_judged = 0;
+    outputs_known = 0;
+    test_mode = 1'b1;
+    @(negedge clk);
+    scan_en = 1'b1;
+    $display("FIGURE shift_start_ns %0d", $time);
+
+    // fresh bits on every chain each cycle
+    for (int i = 0; i < SHIFT_FILL_CYCLES + SHIFT_CYCLES; i++) begin
+      if (i == SHIFT_FILL_CYCLES)
+        $display("FIGURE shift_full_ns %0d", $time);
+      scan_in = {16'(next_random(0)), 16'(next_random(1))};
+      @(negedge clk);
+    end
+    $display("FIGURE shift_end_ns %0d", $time);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    repeat (4)
+      @(negedge clk);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     begin
@@ -1478,6 +1541,7 @@ module ofe_tb;
       "axil_reset": run_axil_reset();
       "backpressure": run_backpressure();
       "exchange": run_exchange();
+      "shift": run_shift();
       "occlusion", "scatter_word", "downward", "edges", "strong_edge", "vinteger":
         run_case(test_name);
       default: report_error($sformatf("unknown test %s", test_name));
