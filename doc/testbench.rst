@@ -89,6 +89,40 @@ PROCESS_NOISE and HOLE_VAR differ from the first in the most fields. The
 stripes case differs in all five, so every shadow is checked through the
 posterior as well as through its read-back.
 
+Scan shift
+~~~~~~~~~~
+
+The run ``shift`` is a power stimulus for shift mode, not a test, and is not
+one of the runs above. Sign-off's shift power and IR drop take their activity
+from it on the routed netlist, run with ``+test=shift +period_ns=5``. The
+block is reset as in the other runs with ``test_mode`` and ``scan_en`` low.
+Eight cycles later ``test_mode`` rises, and ``scan_en`` one cycle after it.
+Both resets stay inactive while every bit of ``scan_in`` takes a new
+pseudo-random value in each of 4,600 ``clk`` cycles. The first 2,600 of them
+fill the chains, the longest of which runs through a copy and holds 2,586
+flops, and the last 2,000 shift random bits through every flop. Then
+``scan_en`` and ``test_mode`` fall together, and the run ends with
+``BENCH PASS`` four cycles later.
+
+In this run only, the three shift clocks have the period of ``clk`` and
+follow its rising edge by a quarter, a half and three quarters of it. Copy 0
+shifts on ``clk``, so the four copies shift on four phases. In every other
+run the shift clocks run at 100 MHz with ``test_mode`` and ``scan_en`` low.
+
+The scan chains exist only in the routed netlists, and the RTL ties the
+partition's scan outputs low, so at RTL the run checks nothing of the design.
+Shifting leaves every register of a netlist at a random value, so the port
+checks below stop when ``test_mode`` rises and stay off to the end of the
+run. The run prints three times as figures for a power window.
+
+==================  ==========================================================
+figure              time
+==================  ==========================================================
+``shift_start_ns``  ``scan_en`` rises
+``shift_full_ns``   the chains are full of random bits
+``shift_end_ns``    ``scan_en`` falls
+==================  ==========================================================
+
 Checks in every run
 -------------------
 
