@@ -262,7 +262,7 @@ copy takes the burst more slowly than it arrives and its left receive buffer
 fills. The burst pattern was chosen by trial among random ones. It is the
 last frame of ``exchange``.
 
-The bench runs the shift clocks at 100 MHz in every run, so that a copy's
+The bench runs the shift clocks at 100 MHz in all 12 test runs, so that a copy's
 clock multiplexer that lets a shift clock through in functional mode shows at
 the ports; the top's mutant of that kind is caught so.
 
