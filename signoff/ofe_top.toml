@@ -96,6 +96,30 @@ what = "unread_input"
 names = ["s_pix_tlast", "s_prior_tlast"]
 reason = "the block counts beats by the frame height register and does not check tlast on its input streams (doc/interface.rst)"
 
+# Both resets are asynchronous at the pins. In test mode they bypass their
+# synchronizers and drive the reset trees from the tester, which times them
+# as inputs.
+[[crossing]]
+scheme = "other"
+from = ["axil_rst_n"]
+to = ["u_reset.axil_root"]
+modes = ["func"]
+reason = "test-mode bypass of the register reset's synchronizer: synthesis built the select as one OA222 gate in which, with test_mode at 0, the raw reset's term is logically redundant and the root register takes the synchronizer's output alone; the structure still joins the pin to the gate"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_reset.u_axil_sync.stage1"]
+modes = ["func"]
+reason = "the register reset enters a two-flop synchronizer on axil_clk, whose output drives the register reset tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage1"]
+modes = ["func"]
+reason = "the core reset enters a two-flop synchronizer on clk, whose output is stretched to four cycles and drives the core reset tree"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ofe_top.func.sdc"]
