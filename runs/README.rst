@@ -31,4 +31,10 @@ run                                              commit     level      stage rea
 :doc:`r09 <r09_top_clock_tree_and_routing>`      aec72f2    top        detailed route      -25.6     -62       13.1       0         0      3,677
 :doc:`r09 <r09_top_clock_tree_and_routing>`      af8418b    top        clock tree          -5.5      -14       30.0                        3,361
 :doc:`r09 <r09_top_clock_tree_and_routing>`      af8418b    top        detailed route      3.8       0         24.8       0         0      3,478
+:doc:`r10 <r10_strip_signoff_of_r08>`            32e9f1d    partition  sign-off (part)     16.3      0         9.7 FF     0         0      11,908
+:doc:`r11 <r11_top_on_r08>`                      9469379    top        detailed route      21.6      0         10.1 FF    0         0
+:doc:`r12 <r12_strip_clock_buffers_on_straps>`   e27be40    partition  clock tree          9.3       0         10.0 FF                     11,783
+:doc:`r12 <r12_strip_clock_buffers_on_straps>`   e27be40    partition  detailed route      7.1       0         10.0 FF    0         0      11,913
+:doc:`r13 <r13_top_on_r12>`                      55e0c16    top        clock tree          -32.3     -156      30.2                        3,495
+:doc:`r13 <r13_top_on_r12>`                      55e0c16    top        detailed route      -3.5      -14       3.8 FF     0         0      3,926
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
