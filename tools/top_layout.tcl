@@ -16,3 +16,12 @@ proc write_top_layout {file block_gds} {
         -allow_empty {fakeram_256x128} \
         $file
 }
+
+# Routed repair with a setup margin: with both corners in one session the
+# top's input ports read a few ps better than a session of the slow corner
+# alone, as sign-off times them.
+proc repair_routed_top {setup_margin hold_margin drc_report} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+        -route_args [list -output_drc $drc_report]
+}
