@@ -1,14 +1,18 @@
+source tools/top_layout.tcl
 source flow/ofe_top/steps.tcl
 set routed_hold_margin 10
+set routed_setup_margin 10
 set folder $::env(STAGE_DIR)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 detailed_route -output_drc $folder/route.drc.rpt
 
-# Hold is repaired on extracted wires too, down to a smaller margin.
+# Hold is repaired on extracted wires too, down to a smaller margin. Setup
+# gets a margin there: r13's prior stream inputs met setup by 0.9 ps with both
+# corners loaded and missed by 3.5 ps at the slow corner alone.
 set copy_clocks [get_pins u_strip*/clk]
 set_clock_uncertainty -hold $copy_hold_uncertainty $copy_clocks
 hold_margin_between_clocks $crossing_hold_uncertainty
-repair_routed_hold $routed_hold_margin $folder/route.drc.rpt
+repair_routed_top $routed_setup_margin $routed_hold_margin $folder/route.drc.rpt
 unset_clock_uncertainty -hold $copy_clocks
 drop_margin_between_clocks
 
