@@ -36,5 +36,6 @@ run                                              commit     level      stage rea
 :doc:`r12 <r12_strip_clock_buffers_on_straps>`   e27be40    partition  clock tree          9.3       0         10.0 FF                     11,783
 :doc:`r12 <r12_strip_clock_buffers_on_straps>`   e27be40    partition  detailed route      7.1       0         10.0 FF    0         0      11,913
 :doc:`r13 <r13_top_on_r12>`                      55e0c16    top        clock tree          -32.3     -156      30.2                        3,495
-:doc:`r13 <r13_top_on_r12>`                      55e0c16    top        detailed route      -3.5      -14       3.8 FF     0         0      3,926
+:doc:`r13 <r13_top_on_r12>`                      55e0c16    top        detailed route      -3.5      -14       3.8 FF     0         0
+:doc:`r13 <r13_top_on_r12>`                      7fec8e9    top        detailed route      6.4       0         3.8 FF     0         0      3,934
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
