@@ -1,4 +1,4 @@
-include = ["signoff/ofe_top.limits.toml", "signoff/ofe_top.$ir.limits.toml", "signoff/ofe_top.sources.toml", "signoff/workload.$ir.toml"]
+include = ["signoff/ofe_top.limits.toml", "signoff/ofe_top.$ir.limits.toml", "signoff/ofe_top.sources.toml", "signoff/workload.$ir.toml", "signoff/ofe_top.copies.$ir.toml"]
 name = "ofe_top-$ir"
 design = "designs/ofe_top.json"
 
