@@ -30,3 +30,51 @@ detailed route, setup margin   +6.4      0         +32.4     +3.8      0        
 
 Area and cells are the top's own standard cells with taps, without fillers,
 memories or copies.
+
+Sign-off
+--------
+
+``signoff run signoff/ofe_top.toml`` ran with every check but drc (the
+top's merged layout would need several hours of drc at the partition's
+rate), on this layout and the partition of r12, and was stopped by the end
+of the session after the checks below (``runs/excerpts/r13_signoff_top_func.txt``).
+
+=================================================  =======  ====================================
+check                                              verdict  figure or first failure
+=================================================  =======  ====================================
+lock, size, structure, design, rtl, equiv          pass     the lockup latch, the OKAY responses
+                                                            and the unread inputs listed
+bench, coverage, gatesim                           pass     the netlist with its copies as RTL
+mutants                                            pass     26 of 30, control 16 of 20
+crossings                                          pass     both resets' synchronizers and the
+                                                            register reset's bypass listed
+lvs, placement, grid, macros, power                pass
+ir, func                                           fail     4.12% (25.9 mV) on VDD at u_strip1
+                                                            and 3.85% on VSS, against 2.0%
+=================================================  =======  ====================================
+
+An earlier run on the first pass of this layout had failed structure and
+crossings on the items that are now listed; ``--only crossings`` passed 7 of
+7 once they were. The first shift IR run took each copy at its functional
+70.2 mW (4.06%); the configuration now gives each copy the partition's own
+shift power, 17.2 mW, and that run had not finished.
+
+Flat timing of this top with four copies of r12 (``make flat-timing``):
+
+=======  ======  ============  ============  ======================================
+mode     corner  setup (ps)    hold (ps)     worst
+=======  ======  ============  ============  ======================================
+func     SS      -7.7 (36)     +23.4         prior-stream input registers
+func     FF      +132.7        +3.9
+shift    SS      +68.5         -65.4 (3)     reset pins to their first stages
+shift    FF      +650.9        -36.9 (3)     reset pins to their first stages
+capture  SS      -7.7 (36)     -65.4 (3)     as func and shift
+capture  FF      +132.7        -36.9 (3)     reset pins to their first stages
+=======  ======  ============  ============  ======================================
+
+The port budgets count from the mean clock arrival, which in a flat session
+includes the copies' registers, about 20 ps later than the top's own. 41
+scan hops were timed at each corner and all meet hold (the least 77 ps at
+FF); 16 could not be timed, since they start or end on a register behind a
+clock gate whose test enable is held at 1, through which OpenSTA passes no
+clock.
