@@ -51,13 +51,23 @@ crossings                                          pass     both resets' synchro
 lvs, placement, grid, macros, power                pass
 ir, func                                           fail     4.12% (25.9 mV) on VDD at u_strip1
                                                             and 3.85% on VSS, against 2.0%
+parasitics, corners, routing                       pass
+slack                                              fail     func meets everywhere; shift and
+                                                            capture miss hold from the reset
+                                                            pins to their synchronizers,
+                                                            -67.9 ps at SS, -37.8 ps at FF
+electrical                                         fail     32 scan-enable pins at 0.37 ns slew
+                                                            against 0.32 ns; axil_rst_n has no
+                                                            port buffer
+power and ir, shift                                pass     78.9 mW, 1.01% on VDD, 0.95% on VSS
 =================================================  =======  ====================================
 
 An earlier run on the first pass of this layout had failed structure and
 crossings on the items that are now listed; ``--only crossings`` passed 7 of
 7 once they were. The first shift IR run took each copy at its functional
 70.2 mW (4.06%); the configuration now gives each copy the partition's own
-shift power, 17.2 mW, and that run had not finished.
+shift power, 17.2 mW, and the shift run of power and IR drop passes
+(``runs/excerpts/r13_signoff_top_shift.txt``).
 
 Flat timing of this top with four copies of r12 (``make flat-timing``):
 

@@ -15,7 +15,7 @@ block is hierarchical: the top `ofe_top` holds four copies `u_strip0` to
 The design is **not signed off**. Both levels are routed to GDS, the top
 with the four copies' layouts merged in. The partition has a complete
 functional sign-off report and the shift variant's power and IR drop; the
-top's sign-off run reached its IR check. The open items are listed below
+top's sign-off run reached its timing and electrical checks. The open items are listed below
 and in `signoff/pending`. The RTL is frozen at 85f991c (`doc/plan.rst`). The
 specification is in `doc/` (start with `doc/plan.rst`), the runs in `runs/`,
 and the tools that run each step in `tools/README.rst`. The pictures are
@@ -36,11 +36,11 @@ recorded in `runs/README.rst`; short excerpts of the sign-off reports are in
 | static drop, partition, func | 0.4% (2.5 mV), fed at the top's M7 vias | **0.408% (2.57 mV) on VDD at a line-buffer memory**, 0.37% on VSS | r12, e27be40 |
 | static drop, partition, shift | 0.5% (3.1 mV) | 0.09% at 17.2 mW | r12, f5c15e3 |
 | partition sign-off, func | SIGNOFF PASS | FAIL: 25 checks pass; ir and goals fail on the drop above, record had no row; mutants open (25 of 30) | r12, e27be40 |
-| core clock at SS, top | 943 ps, WNS >= 0 | +6.4 ps in the flow's timing at the slow corner alone (`make timing-top`); sign-off's slack had not finished, see below | r13, 7fec8e9 |
-| hold, top | >= 0 at every corner | +32.4 ps at SS, +3.8 ps at FF (`make timing-top`) | r13, 7fec8e9 |
+| core clock at SS, top | 943 ps, WNS >= 0 | met in sign-off in every mode and corner (+6.4 ps in the flow's timing at the slow corner alone) | r13, 7fec8e9 |
+| hold, top | >= 0 at every corner | func meets at every corner (+3.8 ps at FF in the flow); **shift and capture miss on the reset pins' synchronizer inputs, -67.9 ps at SS** | r13, 7fec8e9 |
 | routing, LVS, top | no violation | 0 overflow and 0 router violations in the flow; lvs passes in sign-off; drc not run | r13, 7fec8e9 |
-| static drop, top, shift | 2.5% (15.8 mV) at the bumps | not finished (the shift run of power and IR drop, with each copy at its 17.2 mW, was still running at the end of the session) | r13, 7fec8e9 |
-| top sign-off, func, every check but drc | SIGNOFF PASS | stopped by the end of the session: lock, size, structure, design, rtl, equiv, bench, crossings, coverage, gatesim, mutants (26 of 30), lvs, placement, power, grid and macros pass; **ir fails: 4.12% (25.9 mV) on VDD and 3.85% on VSS against 2.0%**; routing, slack, clocks, electrical, sdc and the rest had no result yet | r13, 7fec8e9 |
+| static drop, top, shift | 2.5% (15.8 mV) at the bumps | 1.01% (6.4 mV) on VDD, 0.95% on VSS at 78.9 mW, each copy at its 17.2 mW | r13, 7fec8e9 |
+| top sign-off, func, every check but drc | SIGNOFF PASS | stopped by the end of the session: lock, size, structure, design, rtl, equiv, bench, crossings, coverage, gatesim, mutants (26 of 30), lvs, placement, power, grid, macros, parasitics, corners and routing pass; **ir fails: 4.12% (25.9 mV) on VDD and 3.85% on VSS against 2.0%; slack fails on hold from the reset pins in shift and capture (-67.9 ps SS, -37.8 ps FF); electrical fails on 32 scan-enable pins' slew (0.37 ns) and an unbuffered axil_rst_n**; clocks, sdc, constrained, exceptions, levels and goals had no result | r13, 7fec8e9 |
 | flat timing, every mode at SS and FF | no negative slack | func and capture at SS: setup -7.7 ps on 36 prior-stream input registers; shift and capture: hold -65.4 ps at SS and -36.9 ps at FF on the reset pins' first synchronizer stages; func at FF passes (+3.9 ps hold); 41 scan hops timed at each corner, all met (16 untimeable, see below) | r13, 7fec8e9 |
 | skew and insertion delay | none stated in the plan | partition 371 to 417 ps (mean 385), 46 ps skew over its registers; top's own registers 664 to 756 ps (mean 674), 92 ps; copies' registers flat 672 to 736 ps | r13, 7fec8e9 |
 | shift phases | four phases 1,250 ps apart; hops hold across them | each copy's shift clock rises on its phase at the source; hop hold windows 1,266 to 3,931 ps, but copy 3's head hop 1,068 ps (its tree is 230 ps later than the top's) | r13, 7fec8e9 |
@@ -89,9 +89,15 @@ Open (each with its figure in `signoff/pending` or below):
 - The top's static drop in functional mode: 4.12% on VDD and 3.85% on VSS
   against 2.0%, fed at the 91 bumps with each copy at 70.2 mW (r13). Not
   analysed yet; the 1.6 um M8 and M9 straps are the first suspect.
-- The top's sign-off run was stopped by the end of the session before its
-  routing, timing and electrical checks reported; the flow's own timing of
-  the routed top meets setup by 6.4 ps and hold by 3.8 ps (FF).
+- The top's hold in shift and capture: -67.9 ps at SS and -37.8 ps at FF
+  from `axil_rst_n` (and `rst_n`) to their synchronizers' first stages. In
+  the test modes the tester's reset pins are timed from the mean clock
+  arrival, and the flow repairs hold only under the functional constraints.
+- The top's electrical check: 32 scan-enable pins over the slew limit
+  (0.37 ns against 0.32 ns), which the flow cannot see under case analysis,
+  and `axil_rst_n` without a port buffer.
+- The top's sign-off run was stopped by the end of the session before
+  clocks, sdc, constrained, exceptions, levels and goals reported.
 - Flat timing (`make flat-timing`, r13): setup at SS misses by 7.7 ps on 36
   prior-stream input registers in func and capture, and hold at SS misses
   by 65.4 ps on the two reset pins' first synchronizer stages in shift and
