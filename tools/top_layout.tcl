@@ -19,9 +19,11 @@ proc write_top_layout {file block_gds} {
 
 # Routed repair with a setup margin: with both corners in one session the
 # top's input ports read a few ps better than a session of the slow corner
-# alone, as sign-off times them.
+# alone, as sign-off times them. Its setup repair keeps every buffer, since
+# it sees no delay in the scan_en tree under case analysis.
 proc repair_routed_top {setup_margin hold_margin drc_report} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -repair_args [list -skip_buffer_removal] \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
         -route_args [list -output_drc $drc_report]
 }
