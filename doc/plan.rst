@@ -286,6 +286,16 @@ over everything at a pitch of 10 um or less, and M8 and M9 meshes that carry
 power only. Bumps sit on a 50 um grid over the whole block with VDD and VSS
 alternating, so each rail's nearest bumps are 71 um apart.
 
+The top's M7 straps are 0.544 um wide, a VDD and a VSS strap in each pitch of
+4.656 um, which is a 36th of the copy pitch (167.616 um). Every copy thus
+meets its straps in the same places, and a VDD and a VSS strap stand either
+side of each copy's centre line. The M8 and M9 straps are 1.92 um wide, the
+widest under the 2 um rule, with 1.08 um between them, a pair in each 6 um,
+so each rail covers a third of both layers. The spreading of each bump's
+current through these meshes set most of the top's drop: at r13, with 1.6 um
+straps at a 12.8 um pitch (an eighth of the area for each rail) and M7 at
+9.6 um, the drop reached 4.1%.
+
 Budgets
 -------
 

@@ -1,5 +1,5 @@
 # clock tree, routing and layout of the top
-.PHONY: cts-top grt-top route-top final-top timing-top
+.PHONY: cts-top testhold-top grt-top route-top final-top timing-top
 
 TOP_ROUTE_INPUTS := $(FLOW_SCRIPTS) $(TOP_TOOL_SCRIPTS) flow/ofe_top/setup.tcl $(wildcard constraints/ofe_top.*) \
 	$(EXTRA_LEFS_ofe_top) $(EXTRA_LIBS_ofe_top) $(STRIP_VIEWS)/ofe_strip_FF.lib
@@ -15,10 +15,16 @@ $(TOP)/cts/inputs.sha: $(TOP)/detailed/detailed.odb FORCE
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha
 	$(call run_stage,ofe_top,cts,cts,$(TOP)/detailed/detailed.odb)
 
-$(TOP)/grt/inputs.sha: $(TOP)/cts/cts.odb FORCE
+# hold in the test modes, under the shift constraints, at the slow corner
+$(TOP)/testhold/inputs.sha: $(TOP)/cts/cts.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/testhold.tcl,$(TOP_ROUTE_CONTENT))
+$(TOP)/testhold/testhold.odb: $(TOP)/testhold/inputs.sha
+	$(call run_stage,ofe_top,testhold,testhold,$(TOP)/cts/cts.odb)
+
+$(TOP)/grt/inputs.sha: $(TOP)/testhold/testhold.odb FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/grt.tcl,$(TOP_ROUTE_CONTENT))
 $(TOP)/grt/grt.odb: $(TOP)/grt/inputs.sha
-	$(call run_stage,ofe_top,grt,grt,$(TOP)/cts/cts.odb,$(TOP_FAST_LIBS))
+	$(call run_stage,ofe_top,grt,grt,$(TOP)/testhold/testhold.odb,$(TOP_FAST_LIBS))
 
 $(TOP)/route/inputs.sha: $(TOP)/grt/grt.odb FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/route.tcl,$(TOP_ROUTE_CONTENT))
@@ -33,6 +39,7 @@ $(TOP)/final/ofe_top.odb: $(TOP)/final/inputs.sha
 	$(call run_stage,ofe_top,final,final,$(TOP)/route/route.odb,$(TOP_FAST_LIBS))
 
 cts-top: $(TOP)/cts/cts.odb
+testhold-top: $(TOP)/testhold/testhold.odb
 grt-top: $(TOP)/grt/grt.odb
 route-top: $(TOP)/route/route.odb
 final-top: $(TOP)/final/ofe_top.odb

@@ -49,6 +49,21 @@ foreach {inst net} $memories {
     hang_above_nearest_leaf [$inst findITerm clk] $net
 }
 
+# A memory's clock pin loads its net as much as 50 register clock pins
+# (25 fF), and the buffer that drives the net was sized without it. In r13
+# one such BUFx4 took 77 ps, and the registers below it came 80 ps after
+# the mean of the port registers, against the 47 ps that sign-off allows.
+# Each buffer that drives a memory's clock pin becomes the tree's strongest.
+set strongest [[ord::get_db] findMaster [lindex $tree_buffers end]]
+foreach {inst net} $memories {
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne $strongest} {
+            puts "clock: [[$iterm getInst] getName] from [[[$iterm getInst] getMaster] getName] to [$strongest getName] for [$inst getName]"
+            [$iterm getInst] swapMaster $strongest
+        }
+    }
+}
+
 # copies' branch, and the shift clocks behind their multiplexers
 set clock_net [[block] findNet clk]
 set register_root [lindex [$clock_net getITerms] 0]
@@ -123,7 +138,10 @@ set copy_clocks [get_pins u_strip*/clk]
 set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clocks
 set_clock_uncertainty -hold $copy_hold_uncertainty $copy_clocks
 hold_margin_between_clocks $crossing_hold_uncertainty
-repair_timing -setup
+# Setup repair keeps every buffer, as in the partition: it sees no delay in
+# the scan_en tree, which case analysis holds constant, and in r13 it left
+# 32 scan-enable pins of the prior distributor at 0.37 ns slew.
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 join_scan_hop_inputs
 unset_clock_uncertainty -hold $memory_clocks

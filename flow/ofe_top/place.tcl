@@ -18,6 +18,29 @@ if {$stage eq "global"} {
     write_timing_reports global
 } else {
     estimate_parasitics -placement
+
+    # port buffers
+    #
+    # A data input that meets logic, or more than one pin, gets a buffer of
+    # its own; one that meets a single register or buffer is left as it is.
+    # r13's axil_rst_n met its two synchronizer flops and the reset root
+    # directly. Setup repair took out such buffers on timed ports, so they
+    # are kept from it. The shift clocks are left to their trees.
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {[string match scan_clk* $name]} continue
+        set net [[[block] findBTerm $name] getNet]
+        if {$net eq "NULL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] == 0} continue
+        set master [[[lindex $pins 0] getInst] getMaster]
+        if {[llength $pins] == 1 && ([string match BUF* [$master getName]] || [$master isSequential])} continue
+        set label [regsub -all {[^A-Za-z0-9_]} $name _]
+        set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${label}_buffer -net_name ${label}_buffered]
+        set_dont_touch $buffer
+        puts "ports: $name buffered"
+    }
+
     repair_design
     estimate_parasitics -placement
     write_timing_reports design_repaired

@@ -1,5 +1,16 @@
 set design ofe_top
 set sdc constraints/ofe_top.func.sdc
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Hold in the test modes is repaired in a stage of its own after the tree,
+# under the shift constraints: there the tester drives both resets on the
+# clock and bypasses their synchronizers, so the paths from the reset pins
+# are timed for hold, which the functional constraints leave out. The
+# capture mode times the same paths on the same clock pins.
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "testhold"} {
+    set sdc constraints/ofe_top.shift.sdc
+    set ::clock_tree_built 1
+}
 
 set min_routing_layer M2
 set max_routing_layer M7
