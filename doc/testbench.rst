@@ -347,7 +347,9 @@ the ports; the top's mutant of that kind is caught so.
    * - partition
      - ``ofe_reduce.v:163``, ``in_last`` of the frame-done pulse
      - reaches only the partition's busy and frame-done flags, which drive
-       ``stat_busy`` and ``stat_frame_done``, and the top connects neither
+       ``stat_busy`` and ``stat_frame_done``. The partition's port table
+       specifies both outputs, but the top connects neither, and the bench
+       sees the design only at the top's ports, as sign-off requires of it
    * - partition
      - ``ofe_ring_bank.v:203``, ``s3_row`` bit 4 of copy 0's odd-row bank
      - the row of stages 3 and 4 and of the written stage serves only the
