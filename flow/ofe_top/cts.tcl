@@ -92,11 +92,13 @@ check_top_constraints
 estimate_parasitics -placement
 
 # The multiplexers and the distance from the port leave copy 0 up to 130 ps
-# ahead of copy 3, so each copy's pin is delayed to the latest.
+# ahead of copy 3, so each copy's pin is delayed to the latest. One buffer
+# at a copy's pin adds about 50 ps, so a copy less than 30 ps early is left
+# as it is: in r14 copies 1 and 2, 15 ps early, came 36 ps late behind one.
 set copy_arrivals [lmap copy {0 1 2 3} {late_clock_arrival [get_pins u_strip$copy/clk] core_clk}]
 set latest [tcl::mathfunc::max {*}$copy_arrivals]
 foreach copy {0 1 2 3} arrival $copy_arrivals {
-    if {$latest - $arrival > 10.0} {
+    if {$latest - $arrival > 30.0} {
         delay_tree [get_pins u_strip$copy/clk] copy${copy}_delay core_clk [expr {$latest - $arrival}] $chain_buffer
     }
 }

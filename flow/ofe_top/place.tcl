@@ -41,7 +41,10 @@ if {$stage eq "global"} {
         puts "ports: $name buffered"
     }
 
-    repair_design
+    # The scan_en tree's last pins came within 1.5% of the slew limit on
+    # placement estimates and 1.3% over it on routed wires (r14), where case
+    # analysis keeps the later repairs from seeing them.
+    repair_design -slew_margin 10
     estimate_parasitics -placement
     write_timing_reports design_repaired
     repair_timing -setup
