@@ -1,8 +1,17 @@
 name,figure,value
+ofe_strip-func,bench_cycles,75679
+ofe_strip-func,bench_frame_overhead_cycles,4270
+ofe_strip-func,bench_pixels_per_cycle,3.631
+ofe_strip-func,bench_row_cycles,524.89
 ofe_strip-func,cell_area_um2,11777.9
 ofe_strip-func,core_area_um2,38500.1
 ofe_strip-func,die_area_um2,39376.5
+ofe_strip-func,excepted_endpoints,0
+ofe_strip-func,exceptions,3
 ofe_strip-func,hold_slack_ns,0.009286
 ofe_strip-func,period_ns,0.943
+ofe_strip-func,power_mw,70.2065
 ofe_strip-func,setup_slack_ns,0.011917
+ofe_strip-func,synth_cells,58626
+ofe_strip-func,timed_endpoints,111753
 ofe_strip-func,wire_length_um,419150
