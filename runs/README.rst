@@ -38,4 +38,7 @@ run                                              commit     level      stage rea
 :doc:`r13 <r13_top_on_r12>`                      55e0c16    top        clock tree          -32.3     -156      30.2                        3,495
 :doc:`r13 <r13_top_on_r12>`                      55e0c16    top        detailed route      -3.5      -14       3.8 FF     0         0
 :doc:`r13 <r13_top_on_r12>`                      7fec8e9    top        detailed route      6.4       0         3.8 FF     0         0      3,934
+:doc:`r14 <r14_top_grid_and_test_hold>`          eaf2581    top        detailed route      16.9      0         10.0 FF    0         0      3,812
+:doc:`r15 <r14_top_grid_and_test_hold>`          d543cb2    top        detailed route      24.1      0         5.2 FF     0         0      3,730
+:doc:`r16 <r14_top_grid_and_test_hold>`          6169fe0    top        routed ECO          18.8      0         6.4 FF     0         0      3,770
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========

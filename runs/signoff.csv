@@ -15,3 +15,5 @@ ofe_strip-func,setup_slack_ns,0.011917
 ofe_strip-func,synth_cells,58626
 ofe_strip-func,timed_endpoints,111753
 ofe_strip-func,wire_length_um,419150
+ofe_strip-shift,power_mw,17.1515
+ofe_top-shift,power_mw,78.4894
