@@ -140,6 +140,7 @@ electrical                                         pass     19 of 19
 drc                                                pass     504 of the die's 2,516 windows
 power and ir, shift                                pass     78.5 mW; 0.38% (2.39 mV) on VDD
 constrained, clocks, exceptions, sdc               pass     port skew within 47 ps
-routing, levels, goals, record                     open     still running when this record was
-                                                            written
+routing, goals                                     pass     0 opens, shorts or rule markers
+levels                                             open     the partition's run is OPEN
+record                                             n/a      17 figures written
 =================================================  =======  ====================================

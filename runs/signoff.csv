@@ -16,4 +16,21 @@ ofe_strip-func,synth_cells,58626
 ofe_strip-func,timed_endpoints,111753
 ofe_strip-func,wire_length_um,419150
 ofe_strip-shift,power_mw,17.1515
+ofe_top-func,bench_cycles,75679
+ofe_top-func,bench_frame_overhead_cycles,4270
+ofe_top-func,bench_pixels_per_cycle,3.631
+ofe_top-func,bench_row_cycles,524.89
+ofe_top-func,cell_area_um2,3242.49
+ofe_top-func,core_area_um2,239833
+ofe_top-func,die_area_um2,242056
+ofe_top-func,excepted_endpoints,12
+ofe_top-func,exceptions,10
+ofe_top-func,hold_slack_ns,0.00115
+ofe_top-func,max_delays_ns,2.829
+ofe_top-func,period_ns,0.943
+ofe_top-func,power_mw,335.484
+ofe_top-func,setup_slack_ns,0.00162
+ofe_top-func,synth_cells,11289
+ofe_top-func,timed_endpoints,35823
+ofe_top-func,wire_length_um,485598
 ofe_top-shift,power_mw,78.4894

@@ -15,7 +15,7 @@ block is hierarchical: the top `ofe_top` holds four copies `u_strip0` to
 The design is **not signed off**. Both levels are routed to GDS, the top
 with the four copies' layouts merged in. The partition's sign-off ends
 OPEN: every check passes but the mutant bar (25 of 30 caught, 26 needed).
-The top passes every sign-off check that has reported, as the table below shows. The open items are listed below
+The top passes every sign-off check; its levels check is open only on the partition's. The open items are listed below
 and in `signoff/pending`. The RTL is frozen at 85f991c (`doc/plan.rst`). The
 specification is in `doc/` (start with `doc/plan.rst`), the runs in `runs/`,
 and the tools that run each step in `tools/README.rst`. The pictures are
@@ -38,13 +38,13 @@ sign-off was run again with the feed points of the top's r14 grid
 | static drop, partition, func | 0.4% (2.5 mV), fed at the top's M7 vias | 0.363% (2.29 mV) on VDD at a line-buffer memory, 0.307% on VSS, fed at the 1,518 and 1,551 vias of the top's r14 straps | r12, sign-off at 74f8dbb |
 | static drop, partition, shift | 0.5% (3.1 mV) | 0.082% at 17.15 mW | r12, sign-off at 74f8dbb |
 | partition sign-off, func | SIGNOFF PASS | OPEN: 27 checks pass; mutants open (25 of 30) | r12, sign-off at 74f8dbb |
-| core clock at SS, top | 943 ps, WNS >= 0 | met in sign-off in every mode and corner (slack 54 of 54); +18.8 ps in the flow | r16, 6169fe0 |
+| core clock at SS, top | 943 ps, WNS >= 0 | met in sign-off in every mode and corner (slack 54 of 54): +15.4 ps at SS in func and capture, +1.6 ps in shift; +18.8 ps in the flow | r16, 6169fe0 |
 | hold, top | >= 0 at every corner | met in sign-off in every mode and corner, the reset pins in shift and capture too (r13: -67.9 ps); +6.4 ps at FF in the flow | r16, 6169fe0 |
 | ports, slew, capacitance, top | every port buffered, Liberty and SDC limits | pass (19 of 19); r15 had 32 scan-enable pins at 0.455 ns, which the ECO stage cleared | r16, 6169fe0 |
 | routing, DRC, LVS, top | no violation | 0 overflow and 0 router violations in the flow; lvs and drc pass in sign-off (drc on 504 of 2,516 windows, as sign-off samples the die) | r16, 6169fe0 |
 | static drop, top, func | 2.0% (12.6 mV) at the bumps | 1.55% (9.75 mV) on VDD, 1.49% on VSS at 335 mW, each copy at 70.2 mW (r13: 4.12%) | r16, 6169fe0 |
 | static drop, top, shift | 2.5% (15.8 mV) | 0.38% (2.39 mV) on VDD, 0.36% on VSS at 78.5 mW, each copy at 17.2 mW | r16, 6169fe0 |
-| top sign-off, func | SIGNOFF PASS | every check that has reported passes: 29 in the run of every check but drc, drc in its own run, power and IR drop in the shift variant; routing, levels, goals and record were still running when these figures were taken | r16, 6169fe0 |
+| top sign-off, func | SIGNOFF PASS | every check passes (27 in the run of every check but drc, drc in its own run, power and IR drop in the shift variant); levels is open only because the partition is (its mutant bar); setup +15.4 ps at SS in func, hold +1.15 ps at FF in shift and capture (axil_rst_n's first synchronizer stage) | r16, 6169fe0 |
 | flat timing, every mode at SS and FF | no negative slack | func and capture at SS: setup -4.2 ps on 23 prior-stream input registers (a flat artefact, see below); hold met in every mode at SS and FF; 40 scan hops timed at each corner, all met (16 untimeable, see below) | `make flat-timing`, r16 |
 | skew and insertion delay | none stated in the plan | partition 371 to 417 ps (mean 385), 46 ps skew over its registers; top's own registers 619 to 673 ps (mean 633), 54.7 ps; copies' registers flat 638 to 700 ps | `make clock-targets`, r16 |
 | port register skew, top | 5% of the period (47 ps) from the port registers' mean | pass in sign-off (clocks); the latest port register 22 ps after the mean by the project's reading (r13: 82 ps) | r16 sign-off; r15 |
@@ -95,10 +95,9 @@ Open (each with its figure in `signoff/pending` or below):
   partition's `stat_busy` and `stat_frame_done` ports, which the top leaves
   open; a monitor in the bench catches it (26 of 30), but sign-off forbids
   a bench that reaches inside the design, so it is not committed.
-- The top's sign-off on r16: routing, levels, goals and record had not
-  reported when these figures were taken; the run of every check but drc
-  and the drc run each end PARTIAL by construction, as each leaves the
-  other's checks out.
+- The top's sign-off on r16 ends PARTIAL by construction: drc ran on its
+  own beside the run of every other check (both pass), and levels is open
+  because the partition is.
 - Flat timing (`make flat-timing`, r16): setup at SS misses by 4.2 ps on 23
   prior-stream input registers in func and capture (r13: 7.7 ps on 36).
   The port budgets count from the mean clock arrival, and in a flat session
