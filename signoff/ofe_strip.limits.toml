@@ -27,3 +27,8 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# Outline at RTL freeze: 156.8 x 251.1 um, 1.6 tall to 1 wide at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 39400

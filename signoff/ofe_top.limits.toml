@@ -64,3 +64,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 3.2
+
+# Outline at RTL freeze: four copies of 156.8 x 251.1 um in a row with channels
+# of 12 um at most, over the strip of top logic and memories (670.0 x 361.3 um).
+[[goal]]
+figure = "die_area_um2"
+max = 242100
