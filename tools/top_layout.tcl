@@ -27,3 +27,9 @@ proc repair_routed_top {setup_margin hold_margin drc_report} {
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
         -route_args [list -output_drc $drc_report]
 }
+
+# clock pins of the registers whose data inputs the given pins reach
+proc register_clocks_behind {from} {
+    set ends [get_fanout -from $from -endpoints_only]
+    return [get_pins -of_objects [get_cells -of_objects $ends] -filter "name == CLK"]
+}
