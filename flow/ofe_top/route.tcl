@@ -11,9 +11,16 @@ detailed_route -output_drc $folder/route.drc.rpt
 # corners loaded and missed by 3.5 ps at the slow corner alone.
 set copy_clocks [get_pins u_strip*/clk]
 set_clock_uncertainty -hold $copy_hold_uncertainty $copy_clocks
+# the functional constraints' own hold uncertainty, to which the margin adds
+set functional_hold_uncertainty 8
+set copy_outputs [get_pins -filter "direction == output" u_strip*/*]
+set copy_load_clocks [register_clocks_behind $copy_outputs]
+puts "route: [llength $copy_load_clocks] registers behind the copies' outputs get $copy_output_hold_uncertainty ps more hold margin"
+set_clock_uncertainty -hold [expr {$functional_hold_uncertainty + $copy_output_hold_uncertainty}] $copy_load_clocks
 hold_margin_between_clocks $crossing_hold_uncertainty
 repair_routed_top $routed_setup_margin $routed_hold_margin $folder/route.drc.rpt
 unset_clock_uncertainty -hold $copy_clocks
+unset_clock_uncertainty -hold $copy_load_clocks
 drop_margin_between_clocks
 
 # The repair on extracted wires buffers more head and tail flops' data inputs

@@ -25,6 +25,17 @@ set power_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # their clock pins, which the repair at SS alone otherwise leaves short at FF.
 set copy_hold_uncertainty 40
 
+# Registers that take a copy's output are repaired with this much more
+# margin on routed wires. Sign-off read r16's worst such path (copy 0 to the
+# east relay) 3 ps above zero at FF against the flow's 10 ps margin, and
+# flat timing reads a copy's own paths 4 to 6 ps worse than its view.
+set copy_output_hold_uncertainty 15
+
+# The reset pins' first registers in the test modes get this much more hold
+# margin at SS. In r16 axil_rst_n held by 21.5 ps at SS and 1.1 ps at FF:
+# the long clock tree and the short path from the pin shrink apart.
+set reset_pin_hold_uncertainty 25
+
 # The register port's tree reaches the core tree's mean through a longer
 # chain than the core tree's own, and the two scale apart between corners.
 # Paths between the two clocks are repaired with this hold uncertainty.

@@ -1,3 +1,5 @@
+source tools/top_layout.tcl
+
 # Hold in the test modes, after the tree and before routing. This stage reads
 # the shift constraints (setup.tcl): the tester drives both resets on the
 # clock and their synchronizers are bypassed, so the paths from the reset pins
@@ -16,7 +18,14 @@ set test_hold_margin 30
 
 estimate_parasitics -placement
 write_timing_reports testhold_before
+
+# the shift constraints' own hold uncertainty, to which the margin adds
+set shift_hold_uncertainty 8
+set reset_clocks [register_clocks_behind [get_ports {rst_n axil_rst_n}]]
+puts "testhold: [llength $reset_clocks] registers behind the reset pins get $reset_pin_hold_uncertainty ps more hold margin"
+set_clock_uncertainty -hold [expr {$shift_hold_uncertainty + $reset_pin_hold_uncertainty}] $reset_clocks
 repair_timing -hold -hold_margin $test_hold_margin
+unset_clock_uncertainty -hold $reset_clocks
 detailed_placement
 check_placement -verbose
 check_macros
