@@ -124,6 +124,11 @@ offset   name             access  reset        fields
 0x1C     FRAME_COUNT      RO      0            frames finished since the core reset
 0x20     FRAME_CYCLES     RO      0            core cycles of the last finished frame
 0x24     ID               RO      0x4F464531
+0x28     COPY_STATUS      RO/W1C  0x0          bits 3:0 COPY_BUSY (RO), bits 11:8 COPY_DONE (W1C)
+0x2C     STALL_CYCLES0    RO      0            stall cycles of copy 0
+0x30     STALL_CYCLES1    RO      0            stall cycles of copy 1
+0x34     STALL_CYCLES2    RO      0            stall cycles of copy 2
+0x38     STALL_CYCLES3    RO      0            stall cycles of copy 3
 =======  ===============  ======  ===========  ===========================================
 
 FRAME_HEIGHT takes effect as ``min(max(value, 8), 1080)`` with bit 0 cleared.
@@ -132,6 +137,41 @@ which its last posterior beat was sent, both included. BUSY is set while a frame
 is in flight. FRAME_DONE is set when a frame finishes, and ``irq`` is
 ``FRAME_DONE and IRQ_ENABLE``. Writing a one to FRAME_DONE clears it; when a
 frame finishes in the same cycle, FRAME_DONE stays set.
+
+Copy status
+~~~~~~~~~~~
+
+COPY_STATUS and the STALL_CYCLES registers show each of the four copies
+(copy ``k`` works on columns ``480k`` to ``480k + 479``) for bring-up and for
+balancing the streams.
+
+Bit ``k`` of COPY_BUSY is set when copy ``k`` takes the first window beat of a
+frame, which is more than 240 core cycles after BUSY is set, and reads one
+until the read at which bit ``k`` of COPY_DONE first reads one. The four bits
+rise and fall at different times. Between frames COPY_BUSY reads zero once
+COPY_DONE reads 0xF, unless the next frame has already reached a copy.
+
+Bit ``k`` of COPY_DONE is set once copy ``k`` has handed the last posterior
+word of the frame to the merge and has processed the last column of the
+frame. COPY_DONE and FRAME_DONE are not ordered: when copy 3 finishes last,
+its bit can be set several register cycles after FRAME_DONE is set and BUSY
+reads zero. Software that needs all four copies waits until COPY_DONE reads
+0xF. COPY_DONE does not drive ``irq``. Writing a one to a COPY_DONE bit with
+``wstrb[1]`` set clears it; if the copy's done event is seen at the edge that
+accepts the write, the bit stays set. Clearing FRAME_DONE does not clear
+COPY_DONE, and writes to COPY_BUSY and to STALL_CYCLES are ignored.
+
+The STALL_CYCLES register of copy ``k`` (offset ``0x2C + 4k``) counts the core
+cycles in which copy ``k`` was in stream row 6 or later of a frame and could
+not issue its next column (the partition's ``stat_stall``). It changes only
+while bit ``k`` of COPY_BUSY reads one, and it holds at 0xFFFFFFFF (about 4 s
+of stalls) until the next core reset. The four counts are read at different
+edges and do not form a snapshot. FRAME_COUNT and FRAME_CYCLES wrap.
+
+The reset column gives the values after both resets. BUSY, COPY_BUSY,
+FRAME_COUNT, FRAME_CYCLES and STALL_CYCLES follow the core reset only. ID is
+unchanged by the copy status registers, which are part of the first released
+register map.
 
 Write and read handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,11 +209,17 @@ Core reset alone
   ``s_prior_tready`` and ``m_post_tvalid`` are low during the reset and for
   the 256 cycles after it in which the prediction rings are written empty.
   Each input stream then discards beats up to its next ``tuser``, and the
-  next frame starts as above. FRAME_COUNT, FRAME_CYCLES and BUSY are cleared.
-  The registers keep their values.
+  next frame starts as above. FRAME_COUNT, FRAME_CYCLES, BUSY, COPY_BUSY and
+  every STALL_CYCLES count are cleared. The registers keep their values, and
+  so do FRAME_DONE and COPY_DONE. A core reset sets no COPY_DONE bit; a copy
+  that finishes within four core cycles before the reset reaches the block
+  may leave its bit set or clear.
 
 Register reset alone
-  The registers return to their reset values and FRAME_DONE is cleared.
+  The registers return to their reset values, and FRAME_DONE and COPY_DONE
+  are cleared. COPY_BUSY and STALL_CYCLES follow the core and are not
+  changed. A copy or a frame that finishes while the register reset acts
+  leaves its bit clear.
   ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and ``rvalid``
   are low during the reset. The core finishes the frame in flight with its
   shadows, and then starts no further frame, because ENABLE is clear.
@@ -236,8 +282,8 @@ port                    dir    width  description
 ``cfg_process_noise``   in     19
 ``cfg_hole_var``        in     8
 ``stat_busy``           out    1      a frame is in flight in the copy
-``stat_frame_done``     out    1      one-cycle pulse after the copy's last post word
-``stat_stall``          out    1      the pipeline did not advance this cycle
+``stat_frame_done``     out    1      one-cycle pulse one cycle after the later of the last post word's hand-over and the frame's last column
+``stat_stall``          out    1      a row pass is running and no column was issued
 ======================  =====  =====  ==================================================
 
 Window stream

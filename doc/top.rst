@@ -177,7 +177,8 @@ response is waiting. The pin registers still show an accepted request in the
 next cycle, while its response is pending, so it is never taken twice.
 
 The core reads ENABLE and the configuration registers directly, and the
-register clock reads BUSY, FRAME_COUNT and FRAME_CYCLES directly. Both
+register clock reads BUSY, COPY_BUSY, FRAME_COUNT, FRAME_CYCLES, the
+STALL_CYCLES counters and the stretched copy done events directly. Both
 clocks are timed as synchronous.
 
 Resets and clocks
@@ -207,12 +208,26 @@ route from the left edge therefore runs between flops of one shift phase.
 Chains 0 to 3 are the top's own and are stitched by placement, so
 ``scan_out[3:0]`` is tied low in the RTL.
 
-Copy ports left open
---------------------
+Copy status and open copy ports
+-------------------------------
 
-``post_sof``, ``post_eol`` and the three ``stat_`` outputs of the copies are
-not connected. The merge counts the words of each copy. Frame end and BUSY
-follow the posterior stream at the top.
+The three ``stat_`` outputs of each copy are taken into pin registers on
+``clk`` (``ofe_copy_status``). ``stat_frame_done`` is a one-cycle pulse, so it
+is held for two core cycles, like the frame-done event, and sets COPY_DONE at
+the one register clock edge that sees it. COPY_BUSY is the pin register of
+``stat_busy`` or the stretched done event, so that a copy's busy bit falls no
+earlier than its done bit can be read. ``stat_stall`` advances the copy's
+32-bit STALL_CYCLES counter, which holds at its maximum and is cleared by the
+core reset.
+
+``post_sof`` and ``post_eol`` stay open. ``post_sof`` marks the first word of
+a copy's frame, and ``post_eol`` marks word 59 of each row. The merge counts
+60 words a row for each copy from the core reset on, and every frame has H
+rows, so ``tuser``, ``tlast`` and the frame end follow that count. In
+functional mode (``test_mode`` and ``scan_en`` low) no sequence at the ports
+can make the marks disagree with the count, so no check flag is built. A scan
+shift with ``rst_n`` high can put the two out of step until the next core
+reset.
 
 Unit tests
 ----------
@@ -226,7 +241,9 @@ bench                 checks
 ``tb_regs``           reset values, field widths, byte strobes, unmapped and read-only
                       addresses, W1C and a frame finishing at the clearing edge, ``irq``,
                       read and write to one register at one edge, waiting responses,
-                      register reset in mid-traffic and an access in the first cycle after it
+                      register reset in mid-traffic and an access in the first cycle after it,
+                      COPY_STATUS fields, its W1C under ``wstrb``, a copy done at the
+                      clearing edge, a register reset with copy events
 ``tb_frame_ctrl``     dropped beats before ``tuser``, start only with both ``tuser`` beats
                       and ENABLE, shadows taken at the start edge, beat order under random
                       stalls, a queued frame waiting for the frame end, ``tready`` low for
@@ -241,5 +258,8 @@ bench                 checks
                       both memories that fails on a word overwritten before it was used
 ``tb_top``            two frames through ``ofe_top`` with a behavioural copy whose
                       posterior words are its pixel word XOR its prior word, registers and
-                      ``irq``, relay latency and order, outer links, scan hops, clock muxes
+                      ``irq``, relay latency and order, outer links, scan hops, clock muxes,
+                      stat outputs of the behavioural copy timed as in ``ofe_reduce``,
+                      copy 3 held back at the frame end, COPY_STATUS and STALL_CYCLES
+                      against STATUS, the stall counters' saturation at a reduced width
 ====================  ===================================================================
