@@ -57,6 +57,7 @@
     "top": "ofe_tb",
     "files": [
       "rtl/ofe_clock_mux.v",
+      "rtl/ofe_copy_status.v",
       "rtl/ofe_frame_ctrl.v",
       "rtl/ofe_post_merge.v",
       "rtl/ofe_prior_dist.v",

@@ -4,6 +4,7 @@
     "rtl/ofe_bilinear.v",
     "rtl/ofe_clock_gate.v",
     "rtl/ofe_clock_mux.v",
+    "rtl/ofe_copy_status.v",
     "rtl/ofe_delay.v",
     "rtl/ofe_entry_pool.v",
     "rtl/ofe_frame_ctrl.v",

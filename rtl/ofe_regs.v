@@ -31,7 +31,10 @@ module ofe_regs (
   input         busy,
   input  [31:0] frame_count,
   input  [31:0] frame_cycles,
-  input         frame_done_event
+  input         frame_done_event,
+  input  [3:0]  copy_busy,
+  input  [3:0]  copy_done_event,
+  input  [127:0] stall_counts
 );
 
   // pin registers
@@ -89,6 +92,7 @@ module ofe_regs (
   // registers
   reg [1:0]  control;
   reg        done;
+  reg [3:0]  copy_done;
   reg [9:0]  height_field;
   reg [18:0] threshold_field;
   reg [18:0] noise_field;
@@ -116,15 +120,18 @@ module ofe_regs (
 
   wire write_control = write_accept && write_address == 8'h00;
   wire clear_done = write_accept && write_address == 8'h04 && write_strobe[0] && write_data[1];
+  wire [3:0] clear_copy_done = {4{write_accept && write_address == 8'h28 && write_strobe[1]}} & write_data[11:8];
 
-  // a frame that finishes at the clearing edge leaves the flag set
+  // a frame or copy that finishes at the clearing edge leaves its flag set
   wire done_next = frame_done_event || (done && !clear_done);
+  wire [3:0] copy_done_next = copy_done_event | (copy_done & ~clear_copy_done);
   wire irq_enable_next = write_control ? control_next[1] : control[1];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       control <= 2'b00;
       done <= 1'b0;
+      copy_done <= 4'd0;
       height_field <= 10'd540;
       threshold_field <= 19'h24800;
       noise_field <= 19'h1F000;
@@ -135,6 +142,7 @@ module ofe_regs (
       if (write_control)
         control <= control_next[1:0];
       done <= done_next;
+      copy_done <= copy_done_next;
       if (write_accept && write_address == 8'h08)
         height_field <= height_next[10:1];
       if (write_accept && write_address == 8'h0C)
@@ -165,6 +173,11 @@ module ofe_regs (
       8'h1C: read_value = frame_count;
       8'h20: read_value = frame_cycles;
       8'h24: read_value = 32'h4F464531;
+      8'h28: read_value = {20'd0, copy_done, 4'd0, copy_busy};
+      8'h2C: read_value = stall_counts[31:0];
+      8'h30: read_value = stall_counts[63:32];
+      8'h34: read_value = stall_counts[95:64];
+      8'h38: read_value = stall_counts[127:96];
       default: read_value = 32'd0;
     endcase
   end

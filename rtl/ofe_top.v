@@ -102,6 +102,9 @@ module ofe_top (
   wire [31:0] frame_count;
   wire [31:0] frame_cycles;
   wire        frame_done;
+  wire [3:0]  copy_busy;
+  wire [3:0]  copy_done_event;
+  wire [127:0] stall_counts;
 
   ofe_regs u_regs (
     .clk(axil_clk),
@@ -133,7 +136,10 @@ module ofe_top (
     .busy(busy),
     .frame_count(frame_count),
     .frame_cycles(frame_cycles),
-    .frame_done_event(frame_done)
+    .frame_done_event(frame_done),
+    .copy_busy(copy_busy),
+    .copy_done_event(copy_done_event),
+    .stall_counts(stall_counts)
   );
 
   // frame control
@@ -263,6 +269,22 @@ module ofe_top (
     .m_post_tlast(m_post_tlast),
     .m_post_tuser(m_post_tuser),
     .frame_end(frame_end)
+  );
+
+  // copy status
+  wire [3:0] stat_busy;
+  wire [3:0] stat_frame_done;
+  wire [3:0] stat_stall;
+
+  ofe_copy_status u_copy_status (
+    .clk(clk),
+    .rst_n(core_rst_n[0]),
+    .stat_busy(stat_busy),
+    .stat_frame_done(stat_frame_done),
+    .stat_stall(stat_stall),
+    .copy_busy(copy_busy),
+    .copy_done_event(copy_done_event),
+    .stall_counts(stall_counts)
   );
 
   // scatter exchange, copy k on the left of copy k + 1
@@ -416,9 +438,9 @@ module ofe_top (
     .cfg_meas_noise(cfg_meas_noise),
     .cfg_process_noise(cfg_process_noise),
     .cfg_hole_var(cfg_hole_var),
-    .stat_busy(),
-    .stat_frame_done(),
-    .stat_stall()
+    .stat_busy(stat_busy[0]),
+    .stat_frame_done(stat_frame_done[0]),
+    .stat_stall(stat_stall[0])
   );
 
   ofe_strip u_strip1 (
@@ -460,9 +482,9 @@ module ofe_top (
     .cfg_meas_noise(cfg_meas_noise),
     .cfg_process_noise(cfg_process_noise),
     .cfg_hole_var(cfg_hole_var),
-    .stat_busy(),
-    .stat_frame_done(),
-    .stat_stall()
+    .stat_busy(stat_busy[1]),
+    .stat_frame_done(stat_frame_done[1]),
+    .stat_stall(stat_stall[1])
   );
 
   ofe_strip u_strip2 (
@@ -504,9 +526,9 @@ module ofe_top (
     .cfg_meas_noise(cfg_meas_noise),
     .cfg_process_noise(cfg_process_noise),
     .cfg_hole_var(cfg_hole_var),
-    .stat_busy(),
-    .stat_frame_done(),
-    .stat_stall()
+    .stat_busy(stat_busy[2]),
+    .stat_frame_done(stat_frame_done[2]),
+    .stat_stall(stat_stall[2])
   );
 
   ofe_strip u_strip3 (
@@ -548,9 +570,9 @@ module ofe_top (
     .cfg_meas_noise(cfg_meas_noise),
     .cfg_process_noise(cfg_process_noise),
     .cfg_hole_var(cfg_hole_var),
-    .stat_busy(),
-    .stat_frame_done(),
-    .stat_stall()
+    .stat_busy(stat_busy[3]),
+    .stat_frame_done(stat_frame_done[3]),
+    .stat_stall(stat_stall[3])
   );
 
 endmodule
