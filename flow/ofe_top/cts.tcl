@@ -84,6 +84,57 @@ detailed_placement
 build_branch_trees BUFx12_ASAP7_75t_SL $tree_buffers $clock_skew_limit $branch_nets
 detailed_placement
 
+# shift trunks
+#
+# The branch builder led each scan clock from the left edge with one buffer
+# about every 155 um, which setup repair then shrank to BUFx2 and BUFx3, as
+# the scan clocks carry data in func. In r16 scan_clk3 reached copy 3's pin
+# 230 ps after copy 0's. Each trunk is now a row of the tree's strongest
+# buffer on a straight line to its multiplexer, kept from repair, and is
+# delayed below to copy 0's insertion. The scan clocks stay in the builder's
+# call and lose its buffers here, because a call without them built another
+# branch for the copies and moved their func pins from 307-324 ps to 348-361 ps.
+set trunk_buffer BUFx12_ASAP7_75t_SL
+set trunk_spacing 100.0
+foreach copy {1 2 3} {
+    set port_net [[block] findNet scan_clk$copy]
+    set port_box [[lindex [[[block] findBTerm scan_clk$copy] getBPins] 0] getBBox]
+    set start_x [expr {[microns [$port_box xMax]] + 3.0}]
+    set start_y [microns [$port_box yMin]]
+    set sink [[find_instance u_clock_mux$copy/u_mux] findITerm A1]
+    set net [$sink getNet]
+    while {$net ne $port_net} {
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set inst [$pin getInst]
+            }
+        }
+        set upstream [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+    lassign [box_centre [$sink getBBox]] end_x end_y
+    set end_x [microns $end_x]
+    set end_y [microns $end_y]
+    set count [expr {int(ceil(($end_x - $start_x + abs($end_y - $start_y)) / $trunk_spacing))}]
+    $sink disconnect
+    set net $port_net
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {double($index) / $count}]
+        set name scan_clk${copy}_trunk$index
+        set inst [add_cell $trunk_buffer $name \
+            [expr {$start_x + $fraction * ($end_x - $start_x)}] [expr {$start_y + $fraction * ($end_y - $start_y)}] [list A $net]]
+        set net [odb::dbNet_create [block] $name]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+    }
+    $sink connect $net
+    puts "clock: scan_clk$copy trunk of $count buffers over [format %.1f [expr {$end_x - $start_x}]] um"
+}
+
+detailed_placement
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -122,6 +173,47 @@ if {$gap > 0} {
 set axil_root [lindex [[[block] findNet axil_clk] getITerms] 0]
 set axil_gap [expr {$register_mean - [mean [register_arrivals axil_clk]]}]
 delay_tree [get_pins "[[$axil_root getInst] getName]/[[$axil_root getMTerm] getName]"] axil_delay axil_clk $axil_gap $chain_buffer
+detailed_placement
+
+# shift phases at the copies' pins
+#
+# Copy 0 shifts on the func path, so its pin sets the insertion that each
+# scan clock is delayed to, in front of its multiplexer. Every buffer from
+# the port to the multiplexer is then kept from repair, which sees the scan
+# clocks as data in func.
+# one delay buffer adds about 35 ps, so a trunk less than 15 ps early stays
+set shift_step 15.0
+read_constraints constraints/ofe_top.shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set shift_target [late_clock_arrival [get_pins u_strip0/clk] shift_clk0]
+foreach copy {1 2 3} {
+    set edge [sta::time_sta_ui [lindex [[sta::find_clock shift_clk$copy] waveform] 0]]
+    set early [expr {$shift_target - ([late_clock_arrival [get_pins u_strip$copy/clk] shift_clk$copy] - $edge)}]
+    if {$early > $shift_step} {
+        delay_tree [get_pins u_clock_mux$copy/u_mux/A1] shift${copy}_delay shift_clk$copy $early $chain_buffer
+    }
+    set iterm [[find_instance u_clock_mux$copy/u_mux] findITerm A1]
+    while {[set net [$iterm getNet]] ne [[block] findNet scan_clk$copy]} {
+        $net setSigType CLOCK
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set inst [$pin getInst]
+            }
+        }
+        set_dont_touch [get_cells [$inst getName]]
+        set_dont_touch [get_nets [$net getName]]
+        set iterm [$inst findITerm A]
+    }
+}
+set shift_arrivals [list $shift_target]
+foreach copy {1 2 3} {
+    set edge [sta::time_sta_ui [lindex [[sta::find_clock shift_clk$copy] waveform] 0]]
+    lappend shift_arrivals [expr {[late_clock_arrival [get_pins u_strip$copy/clk] shift_clk$copy] - $edge}]
+}
+puts [format "clock: shift insertion at the copies' pins %s ps, spread %.1f ps" \
+    [join [lmap arrival $shift_arrivals {format %.1f $arrival}] " / "] \
+    [expr {[tcl::mathfunc::max {*}$shift_arrivals] - [tcl::mathfunc::min {*}$shift_arrivals]}]]
 detailed_placement
 
 read_constraints $sdc
