@@ -2,6 +2,11 @@ include = ["signoff/ofe_top.limits.toml", "signoff/ofe_top.$ir.limits.toml", "si
 name = "ofe_top-$ir"
 design = "designs/ofe_top.json"
 
+# drc on the merged top took 84 minutes on its own (r16, 504 windows), and a
+# whole run shares the cores with every other check, so each tool gets four
+# times its usual time-out
+patience = 4
+
 [vars]
 ir = "func"
 
