@@ -177,7 +177,7 @@ def follow(netlist, start, copies):
     """Walk from a net through buffers, inverters and latches to the one scan element it feeds."""
     found = []
     seen = set()
-    work = [(start, 0, 0)]
+    work = [(start, 0, ())]
     while work:
         net, inversions, latches = work.pop()
         if net in seen:
@@ -200,7 +200,7 @@ def follow(netlist, start, copies):
             elif kind.startswith("INV") and pin == "A":
                 work.append((netlist.instances[name][1]["Y"][0], inversions + 1, latches))
             elif kind.startswith(("DLL", "DHL")) and pin == "D":
-                work.append((netlist.instances[name][1]["Q"][0], inversions, latches + 1))
+                work.append((netlist.instances[name][1]["Q"][0], inversions, latches + (name,)))
     if len(found) != 1:
         targets = ", ".join(f"{kind} {where}" for kind, where, _, _ in found) or "nothing"
         raise SystemExit(f"chain: net {start} reaches {targets}; exactly one scan element was expected")
@@ -209,7 +209,10 @@ def follow(netlist, start, copies):
 
 def clock_source(netlist, name):
     """Primary clock input behind a flop, through buffers, inverters, clock gates and the copy muxes."""
-    net = netlist.instances[name][1]["CLK"][0]
+    return clock_root(netlist, netlist.instances[name][1]["CLK"][0], name)
+
+
+def clock_root(netlist, net, name):
     inversions = 0
     for _ in range(64):
         if net in netlist.ports:
@@ -231,6 +234,24 @@ def clock_source(netlist, name):
     raise SystemExit(f"clock: no clock input found behind {name}")
 
 
+def copy_clock(netlist, name):
+    """Shift clock of a copy: its clk port, or the test input of the AO22 clock mux in front of it."""
+    pins = netlist.instances[name][1]
+    source, inversions = clock_root(netlist, pins["clk"][0], name)
+    if source in netlist.ports:
+        return source, inversions
+    driver = source.rsplit(" (", 1)[0]
+    cell, mux = netlist.instances[driver]
+    if not base(cell).startswith("AO22"):
+        return source, inversions
+    select = netlist.drivers.get(mux["B2"][0])
+    if select is None or not base(netlist.instances[select[0]][0]).startswith("INV") \
+            or netlist.instances[select[0]][1]["A"][0] != mux["A2"][0]:
+        return f"{driver} (AO22 without an inverted select)", inversions
+    test, test_inversions = clock_root(netlist, mux["A1"][0], name)
+    return test, inversions + test_inversions
+
+
 def trace(netlist, copies, copy_chains):
     """Every chain from its scan_in bit to its scan_out bit, as a list of elements with a phase each."""
     width = netlist.ports["scan_in"][1]
@@ -240,13 +261,14 @@ def trace(netlist, copies, copy_chains):
         net = f"scan_in[{bit}]"
         elements = []
         inversions = 0
-        latches = 0
+        latches = []
         clocks = {}
         while True:
             kind, where, flips, held = follow(netlist, net, copies)
             inversions += flips
             latches += held
             if kind == "port":
+                tail = {"inverters": flips, "lockups": list(held)}
                 break
             if kind == "flop":
                 if where in used:
@@ -258,7 +280,9 @@ def trace(netlist, copies, copy_chains):
                 if source not in ("clk", "axil_clk"):
                     raise SystemExit(f"chain {bit}: flop {where} is clocked from {source}, not from clk")
                 clocks[source] = clocks.get(source, 0) + 1
-                elements.append({"phase_ns": 0.0, "count": 1})
+                elements.append({"phase_ns": 0.0, "count": 1, "instance": where,
+                                 "cell": netlist.instances[where][0], "clock": source,
+                                 "inverters": flips, "lockups": list(held)})
                 inversions += 1
                 net = netlist.instances[where][1]["QN"][0]
             else:
@@ -266,14 +290,16 @@ def trace(netlist, copies, copy_chains):
                 copy = copies[name]
                 inner = copy_chains[copy_bit]
                 elements.append({"phase_ns": COPY_PHASE_NS[copy], "count": inner["flops"],
-                                 "copy": copy, "copy_in": copy_bit})
+                                 "copy": copy, "copy_in": copy_bit, "instance": name,
+                                 "cell": netlist.instances[name][0], "clock": copy_clock(netlist, name)[0],
+                                 "inverters": flips, "lockups": list(held)})
                 inversions += inner["parity"]
                 pins = netlist.instances[name][1]["scan_out"]
                 net = pins[len(pins) - 1 - inner["out"]]
         flops = sum(element["count"] for element in elements)
         chains.append({"in": bit, "out": where, "flops": flops, "parity": inversions % 2,
-                       "latches": latches, "clocks": clocks, "elements": elements,
-                       "latency": latency(elements)})
+                       "latches": len(latches), "lockups": latches, "clocks": clocks, "elements": elements,
+                       "tail": tail, "latency": latency(elements)})
     outs = sorted(chain["out"] for chain in chains)
     if outs != list(range(width)):
         raise SystemExit(f"chains end on scan_out bits {outs}, not on each bit once")
@@ -368,28 +394,21 @@ def write_stub(folder, strip, copy_chains):
         handle.write("\n".join(lines) + "\n")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
-    parser.add_argument("out")
-    parser.add_argument("--copy-netlist", help="the partition's netlist, for the copies of a top netlist")
-    parser.add_argument("--copy-cell", default="ofe_strip")
-    arguments = parser.parse_args()
-    os.makedirs(arguments.out, exist_ok=True)
-
+def load(path, copy_path=None, copy_cell="ofe_strip"):
+    """Trace a netlist, and first the partition's netlist behind its copies where one is given."""
     copies = {}
+    strip = None
     copy_chains = None
-    if arguments.copy_netlist:
-        strip = Netlist(arguments.copy_netlist)
+    if copy_path:
+        strip = Netlist(copy_path)
         copy_chains, missing = trace(strip, {}, None)
         if missing:
-            raise SystemExit(f"{arguments.copy_netlist}: {len(missing)} flops on no chain, such as {missing[0]}")
+            raise SystemExit(f"{copy_path}: {len(missing)} flops on no chain, such as {missing[0]}")
         BLACK_BOX_PORTS[strip.name] = strip.ports
-        write_stub(arguments.out, strip, copy_chains)
 
-    netlist = Netlist(arguments.netlist)
+    netlist = Netlist(path)
     for name, (cell, pins) in netlist.instances.items():
-        if cell == arguments.copy_cell:
+        if cell == copy_cell:
             number = re.search(r"(\d+)$", name)
             if copy_chains is None or not number:
                 raise SystemExit(f"{name}: a copy of {cell} needs --copy-netlist and a numbered name")
@@ -400,6 +419,21 @@ def main():
         for name in missing[:20]:
             print(f"flop on no chain: {name}", file=sys.stderr)
         raise SystemExit(f"{len(missing)} flops are on no chain")
+    return netlist, chains, strip, copy_chains
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("out")
+    parser.add_argument("--copy-netlist", help="the partition's netlist, for the copies of a top netlist")
+    parser.add_argument("--copy-cell", default="ofe_strip")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    netlist, chains, strip, copy_chains = load(arguments.netlist, arguments.copy_netlist, arguments.copy_cell)
+    if strip is not None:
+        write_stub(arguments.out, strip, copy_chains)
     write_tables(arguments.out, chains, netlist.ports["scan_in"][1])
     write_dut(arguments.out, netlist)
     with open(os.path.join(arguments.out, "chains.json"), "w") as handle:
