@@ -5,6 +5,9 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include scripts/reports.mk
+include scripts/scan.mk
+include scripts/ir.mk
+include scripts/handoff.mk
 
 .PHONY: test install model cases units bench signoff strip-sources top-sources pictures
 
@@ -52,14 +55,9 @@ pictures:
 		bash -c 'openroad -exit -no_init scripts/picture.tcl > $$(dirname $$IMAGE)/picture.log 2>&1 && test -s $$IMAGE && cp $$IMAGE doc/images/'$$level'_routed.png' || exit 1; \
 	done
 
-# Every level as far as the flow reaches, then sign-off and the project's own
-# scripts. The top has no routed database yet, so its runs fail until it has.
-signoff: final-strip views-final-strip place-top
-	@status=0; \
-	signoff run signoff/ofe_strip.toml || status=1; \
-	signoff run signoff/ofe_strip.toml -D ir=shift --out build/signoff/ofe_strip-shift || status=1; \
-	signoff run signoff/ofe_top.toml || status=1; \
-	signoff run signoff/ofe_top.toml -D ir=shift --out build/signoff/ofe_top-shift || status=1; \
-	$(MAKE) xreset || status=1; \
-	$(MAKE) scan-flush || status=1; \
-	exit $$status
+# Both levels to GDS with the top's ECO, every sign-off run of both levels,
+# then the project's own checks. The script builds the layouts itself, so
+# that their time is recorded in build/signoff/summary.txt beside each
+# check's. SIGNOFF_DRY=1 prints the steps and runs nothing.
+signoff:
+	bash scripts/signoff_all.sh $(if $(SIGNOFF_DRY),--dry) final-strip views-final-strip final-top
