@@ -39,8 +39,8 @@ rows (:doc:`testbench`).
 
 The scatter queue depth (8 to 32 entries) is the sizing parameter. The
 first synthesis gave the partition 65,191 cells at a depth of 16 and 56,902
-at 8, against the 27,000 that the plan estimated, so the depth is 8, the
-nearest to the plan. Under uniform 5.5-row downward motion a period still
+at 8, so the depth is 8, the smallest in the range (the measured size of
+every unit is under Size). Under uniform 5.5-row downward motion a period still
 takes its 1024 cycles at that depth (:doc:`prediction`), and the workload
 run measures 3.63 pixels per cycle with it.
 
@@ -237,9 +237,47 @@ beside the copy's scan pins. The long route between the left edge and a copy
 then runs between phase-0 flops with the whole 5 ns, and only the short hop
 into and out of the copy spans phases: for copy ``k`` the head hop has
 ``1.25k`` ns for setup and the tail hop ``5 - 1.25k`` ns, with at least 1.25 ns
-for hold. The partition netlist is the same for all four phases, so its shift
-hold is closed inside the partition, and flat shift timing covers the heads
-and tails.
+for hold on ideal clocks. The partition netlist is the same for all four
+phases, so its shift hold is closed inside the partition, and flat shift
+timing covers the heads and tails.
+
+The four phases must reach the copies' clock pins with one insertion delay,
+because every copy adds the same tree of its own behind its pin. Copy 0
+shifts on the path that clocks it in func, so its func insertion is the
+target for the scan clocks (307 ps at SS on placement estimates in r16). If
+copy ``k``'s registers are clocked ``d`` later than its head and tail flops,
+the hop windows become:
+
+======  ===========  ===========  ===========  ===========
+copy    head setup   head hold    tail setup   tail hold
+======  ===========  ===========  ===========  ===========
+1       1.25 + d     3.75 - d     3.75 - d     1.25 + d
+2       2.5 + d      2.5 - d      2.5 - d      2.5 + d
+3       3.75 + d     1.25 - d     1.25 - d     3.75 + d
+======  ===========  ===========  ===========  ===========
+
+Hold needs only the flops' hold time and 8 ps of uncertainty, so no hold
+window runs short for any ``d`` under a nanosecond. Setup needs the hop's
+own path and 100 ps of uncertainty, at most 580 ps at SS (copy 3's tail hops
+in the flat timing of r16), which leaves room for ``d`` up to about 670 ps
+either way.
+
+The current stagger binds harder. The shift IR budget is taken at the average
+power of the four phases, which holds only while no two copies switch
+together. After its phase's edge a copy's registers are clocked over 41 ps
+(the partition's shift skew in r16) and its logic settles within one
+functional period of 943 ps, so a copy draws its shift current for at most
+984 ps. Neighbouring phases, phase 3 and the next phase 0 among them, are
+1,250 ps apart at their sources, so the insertion delays at the copies' pins
+may differ by at most 266 ps. The tolerance is 265 ps between the earliest
+and the latest of the four pins, and ``make clock-targets`` fails a wider
+spread. The clock tree stage delays each scan clock to copy 0's insertion
+within about one delay buffer (35 ps). Note that ``d`` also holds the top's
+own skew at the head and tail flops. The same argument bounds it: each hop's
+hold window, from the mean clock of the copy's registers to that of its head
+or tail flops, must keep at least 1,250 - 265 = 985 ps, so that no copy
+switches together with the top's phase-0 flops, and ``make clock-targets``
+fails a shorter window.
 
 Floorplan
 ---------
@@ -309,8 +347,9 @@ static drop,       3% (19 mV) at the average power of all four phases
 shift              shifting: 2.5% (15.8 mV) at the top and 0.5% (3.1 mV) in a
                    copy
 memory power       5 mW each in func, 0.3 mW in shift
-cells              27,000 per copy and 14,000 at the top (41,000 unique,
-                   122,000 placed); 30 memories
+cells              measured, see Size: 58,626 a copy after synthesis and
+                   75,056 placed (r12), 11,289 and 41,195 at the top (r16),
+                   341,419 placed in all; 30 memories
 Vt mix             SLVT at most 35% of cells
 ports              prior stream 613 ps outside, so 330 ps inside; pixels 425
                    (518 inside); posterior 470 (473 inside); AXI4-Lite 940 of
@@ -327,6 +366,130 @@ The limits files in ``signoff/`` carry the figures that sign-off measures.
 Utilization, channel widths, aspect ratio, pin sides, memory orientation,
 chain balance, Vt mix, skew, insertion delay and the shift phases are held by
 the project's own scripts.
+
+Size
+----
+
+The sizes are measured on the layouts that are signed off, the partition of
+r12 (commit e27be40) and the top of r16 (commit 6169fe0), each from its
+synthesized netlist and its routed DEF (``make unit-sizes``). Synthesis keeps
+a unit's name only on registers and clock gates, so every other cell is
+counted with the unit of the nearest register or memory that it feeds, and a
+cell that feeds none with the unit that drives it. Areas are LEF areas in
+um2. The placed columns include what repair added to a unit but leave out its
+hold buffers, which are counted on their own. Cells that serve no one unit
+have rows of their own. The figures inside a unit below come from
+``scripts/unit_sizes.py --depth 2``.
+
+=================  =========  ==========  =========  ==========  =========  =======
+partition, unit    registers  synthesis   um2        placed      um2        hold
+                              cells                  cells                  buffers
+=================  =========  ==========  =========  ==========  =========  =======
+u_solve            2,547      12,062      1,718      12,403      1,934      232
+u_kalman           3,986      11,097      1,789      11,240      2,098      1,175
+u_ring             2,283      7,479       1,196      8,095       1,406      413
+u_prevwin          2,126      5,236       982        5,535       1,169      1,232
+u_tensor           1,157      4,846       757        4,923       848        242
+u_xl and u_xr      1,688      6,484       979        6,700       1,120      476
+u_scatter          1,026      4,222       617        4,360       699        381
+u_reduce           1,584      2,723       590        2,710       714        1,130
+u_frontend         738        1,721       311        1,734       367        125
+u_linebuf          392        960         161        998         195        253
+u_bilinear         90         952         128        971         136        7
+u_pix              263        283         79         289         100        253
+u_ctrl             100        450         64         496         75         10
+own registers      102        111         30         154         41         194
+clock tree                                           1,162       201
+scan enable tree                                     995         83
+port buffers                                         961         72         515
+ties, scan chains                                    46          2          23
+taps                                                 4,623       135
+total              18,082     58,626      9,401      68,395      11,393     6,661
+=================  =========  ==========  =========  ==========  =========  =======
+
+With its hold buffers the partition has 75,056 placed cells in 11,913 um2,
+and six memories. Registers set its size. The kit's flops have only an
+inverted output and synthesis keeps every register's polarity, so most flops
+carry an inverter. The 18,082 flops and 13,830 inverters make 31,912 of the
+58,626 cells, and the flops alone take 5,273 of the 9,401 um2. The layout swaps each flop for a scan flop a
+quarter larger, which with repair takes the area to 11,393 um2 before hold
+buffers. The size check of the partition's sign-off counts 58,571 cells,
+buffers and ties aside, against at most 81,000 (the top's of r16 counts
+11,278 against 42,000).
+
+``u_solve`` solves every pixel in 17 stages of short float (:doc:`solve`).
+Its three eight-stage dividers, for du, dv and r, take 3,878 cells, because
+each stage makes two restoring steps of a 13-bit subtraction and carries its
+operands on (315 to 323 registers a divider). Seven multipliers (the six
+products and the noise term, 4,187 cells), four adders (2,297) and five
+conversions from integer (1,288) make the rest.
+
+``u_kalman`` has less arithmetic, one divider, three multipliers, two adders
+and two conversions to integer (4,701 cells), but the most registers. The
+prediction word FIFO holds eight words of 128 bits (1,024 registers, 1,431
+cells). The gain's division sets a latency of 23 cycles, over which delay
+lines carry du and dv (38 bits for 17 cycles), r (19 bits for 17), the
+predicted motion (24 bits for 21), the column with its first and last flags
+(11 bits for 23) and the variance codes, 1,952 registers and 3,904 cells.
+
+``u_ring`` has a bank for each memory, a four-stage read-modify-write
+pipeline that merges scatter entries into ring words. A bank holds a word of
+128 bits with its 68 bits of order keys (17 a block) in its last stage and
+again for a following write to the same word, 836 registers and about 2,670
+cells. The ring's control keeps two words of each prediction stream (512
+registers) with the row and word counters.
+
+``u_prevwin`` keeps four 128-bit look-ahead words for each of its memories
+(1,024 registers), the row write buffer (256), the warp word and the motion
+(224) and an eight-entry fetch queue of 36 bits (288). ``u_tensor`` forms 25
+signed products a column, five for each of the five gradient rows (7 by 7 and
+7 by 8 bits), sums them by column and keeps four past columns of 80 bits for
+the five-column window.
+
+Each exchange link and the scatter's own queue is an entry pool of eight
+51-bit entries that offers each memory the oldest entry whose word is open,
+every cycle. The age and admission compares across the entries make a pool
+2,460 to 2,690 cells. ``u_reduce`` is mostly its posterior word FIFO, ten
+words of 130 bits (1,300 registers).
+
+Most hold buffers delay scan connections: 4,294 of the 6,661 end at a scan
+input, 2,898 of them at registers behind a clock gate. The FIFO entries of
+``u_reduce`` and ``u_kalman`` and the look-ahead words of ``u_prevwin`` are
+the largest such groups. The hold column counts a buffer on a scan connection with the unit
+that drives it.
+
+=================  =========  ==========  =========  ==========  =========  =======
+top, unit          registers  synthesis   um2        placed      um2        hold
+                              cells                  cells                  buffers
+=================  =========  ==========  =========  ==========  =========  =======
+u_postmerge        1,336      3,318       597        4,497       794        1,526
+u_frame            1,007      2,300       405        2,469       495        2,351
+u_priordist        843        1,523       315        2,345       446        176
+u_rowdist          843        1,678       326        2,227       437        181
+u_regs             156        493         79         600         97         186
+u_xrelay01 to 23   336        348         99         352         124        717
+u_scan_hop0 to 3   56         112         19         325         57         231
+u_reset            17         32          6          43          8          4
+u_clock_mux1 to 3             7           1          16          1
+copy ports                    1,478       65         2,764       169        1,484
+clock tree                                           238         40
+scan enable tree                                     237         26
+ties, scan chains                                    135         7          11
+taps                                                 18,080      527
+total              4,594      11,289      1,912      34,328      3,227      6,867
+=================  =========  ==========  =========  ==========  =========  =======
+
+With its hold buffers the top has 41,195 placed cells of its own in
+3,770 um2, with six memories and the four copies. Copy ports are the
+inverters and buffers between the top's registers and the copies' pins. The
+top's units are mostly 128-bit registers. Each distributor keeps an output
+word for each copy and two words read from its memories (768 of its 843
+registers), the merge an input word for each copy, the upper half-block, the
+fetched word, a two-entry queue and the output register (1,152 of 1,336), and
+the frame controller a pin register and a two-entry hold queue for each input
+stream (768 of 1,007). Taps are 18,080 of the placed cells. Of these, 14,132
+end the row segments at both sides, 9,340 of them in the narrow rows of the
+margins and channels beside the copies.
 
 RTL freeze
 ----------

@@ -156,7 +156,11 @@ foreach key [lsort -dictionary [dict keys $latencies]] {
 # phase 0 and is held by the copy's edge 5 ns - 1.25k before it, a tail hop
 # launches at phase k and is held by phase 0's edge before it, so each has
 # at least 1,250 ps of hold for k of 1 to 3 on ideal clocks. As built, the
-# window moves by the difference of the mean latencies at the two ends.
+# window moves by the difference of the mean latencies at the two ends, and
+# keeps at least 1,250 ps less the spread that the phases may have at the
+# copies' pins, so that no copy switches with the top's phase-0 flops.
+set pin_spread_limit 265.0
+set window_limit [expr {1250.0 - $pin_spread_limit}]
 if {$mode eq "shift" && $level eq "ofe_top"} {
     set period [sta::time_sta_ui [[sta::find_clock shift_clk0] period]]
     foreach copy $copies {
@@ -179,11 +183,41 @@ if {$mode eq "shift" && $level eq "ofe_top"} {
         if {$k == 0} continue
         set head_window [expr {$period - $copy_launch + $head_mean}]
         set tail_window [expr {$copy_launch - $tail_mean}]
-        report [expr {$head_window >= 1250.0 ? "PASS" : "FAIL"}] \
-            [format "%-8s head hop hold window %.1f ps (target at least 1250.0)" $copy $head_window]
-        report [expr {$tail_window >= 1250.0 ? "PASS" : "FAIL"}] \
-            [format "%-8s tail hop hold window %.1f ps (target at least 1250.0)" $copy $tail_window]
+        report [expr {$head_window >= $window_limit ? "PASS" : "FAIL"}] \
+            [format "%-8s head hop hold window %.1f ps (target at least %.1f)" $copy $head_window $window_limit]
+        report [expr {$tail_window >= $window_limit ? "PASS" : "FAIL"}] \
+            [format "%-8s tail hop hold window %.1f ps (target at least %.1f)" $copy $tail_window $window_limit]
     }
+}
+
+# The phases reach the copies' clock pins at one insertion, within the
+# spread that keeps each copy's shift current clear of the next phase's.
+# A copy pin is a hierarchical pin here, so the arrival is read at the
+# cells that it feeds inside the copy.
+if {$mode eq "shift" && $level eq "ofe_top"} {
+    set insertions {}
+    foreach copy $copies {
+        set phase shift_clk[string index $copy end]
+        set latest ""
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $copy/clk]] {
+            set found [arrivals $pin]
+            if {[dict exists $found $phase max]} {
+                set time [dict get $found $phase max]
+                if {$latest eq "" || $time > $latest} {
+                    set latest $time
+                }
+            }
+        }
+        if {$latest eq ""} {
+            stop "no arrival of $phase at $copy/clk"
+        }
+        set insertion [expr {$latest - [sta::time_sta_ui [edge_time $phase]]}]
+        lappend insertions $insertion
+        report NOTE [format "%-8s %s insertion at the copy's clock pin %.1f ps" $copy $phase $insertion]
+    }
+    set pin_spread [expr {[tcl::mathfunc::max {*}$insertions] - [tcl::mathfunc::min {*}$insertions]}]
+    report [expr {$pin_spread <= $pin_spread_limit ? "PASS" : "FAIL"}] \
+        [format "phases at the copies' clock pins spread over %.1f ps (target at most %.1f)" $pin_spread $pin_spread_limit]
 }
 
 if {$failures > 0} {
