@@ -125,7 +125,7 @@ foreach copy {1 2 3} {
         set name scan_clk${copy}_trunk$index
         set inst [add_cell $trunk_buffer $name \
             [expr {$start_x + $fraction * ($end_x - $start_x)}] [expr {$start_y + $fraction * ($end_y - $start_y)}] [list A $net]]
-        set net [odb::dbNet_create [block] $name]
+        set net [odb::dbNet_create [block] ${name}_net]
         $net setSigType CLOCK
         [$inst findITerm Y] connect $net
     }
