@@ -31,12 +31,25 @@ module ofe_tb;
   localparam logic [7:0] FRAME_COUNT = 8'h1C;
   localparam logic [7:0] FRAME_CYCLES = 8'h20;
   localparam logic [7:0] ID = 8'h24;
-  localparam int REGISTER_COUNT = 10;
+  localparam logic [7:0] COPY_STATUS = 8'h28;
+  localparam logic [7:0] STALL_CYCLES0 = 8'h2C;
+  localparam int REGISTER_COUNT = 15;
 
   localparam logic [31:0] ENABLE = 32'h1;
   localparam logic [31:0] IRQ_ENABLE = 32'h2;
   localparam logic [31:0] BUSY = 32'h1;
   localparam logic [31:0] FRAME_DONE = 32'h2;
+
+  // copy status
+  localparam int COPY_START_CYCLES = 240;
+  localparam int COPY_DONE_TRIES = 400;
+  localparam longint NEVER = 64'sd1 << 60;
+
+  // A copy can issue at most the columns of the window row it is reading and
+  // of the one it holds, 512 each, while the pixel stream is held back.
+  localparam int STARVE_CYCLES = 3000;
+  localparam int STARVE_ISSUE_LIMIT = 1024;
+  localparam int STALL_LATENCY = 16;
 
   // clocks
   logic clk = 1'b0;
@@ -422,6 +435,9 @@ module ofe_tb;
   int stream_delay [2] = '{0, 0};
   int stream_gap [2] = '{0, 0};
   bit stream_flush [2] = '{0, 0};
+  int stream_hold [2] = '{0, 0};
+  longint hold_first_edge [2] = '{0, 0};
+  longint hold_last_edge [2] = '{0, 0};
   int beats_taken [2] = '{0, 0};
   longint tuser_edges_pix [$];
   longint tuser_edges_prior [$];
@@ -473,6 +489,12 @@ module ofe_tb;
       in_valid[s] <= 1'b0;
     end else if (stream_delay[s] > 0) begin
       stream_delay[s]--;
+      in_valid[s] <= 1'b0;
+    end else if (stream_hold[s] > 0) begin
+      if (hold_first_edge[s] < 0)
+        hold_first_edge[s] = cycle;
+      hold_last_edge[s] = cycle;
+      stream_hold[s]--;
       in_valid[s] <= 1'b0;
     end else if (stream_gap[s] > 0 && next_random(s) % 100 < stream_gap[s]) begin
       in_valid[s] <= 1'b0;
@@ -543,6 +565,7 @@ module ofe_tb;
   int post_beat = 0;
   int post_beats_total = 0;
   int frames_done = 0;
+  longint frame_end_edges [$];
   longint frame_first_edge [MAX_FRAMES];
   longint frame_last_edge [MAX_FRAMES];
   longint row_start_edge [MAX_FRAMES][MAX_BLOCK_ROWS];
@@ -606,6 +629,7 @@ module ofe_tb;
         post_beat++;
         if (post_beat == job.count) begin
           frame_last_edge[slot] = cycle;
+          frame_end_edges.push_back(cycle);
           frames_done++;
           post_beat = 0;
           void'(expect_jobs.pop_front());
@@ -654,6 +678,64 @@ module ofe_tb;
 
   function automatic bit core_in_reset();
     return !core_reset_arriving() && (!rst_n || core_high_count < RING_CLEAR_CYCLES);
+  endfunction
+
+  // frames, tuser beats and resets as the copy status checks count them: a
+  // frame that a core reset cuts, and beats taken before it, do not count
+  int core_reset_count = 0;
+  int axil_reset_count = 0;
+  longint core_reset_last_edge = 0;
+  int reset_frames_base = 0;
+  int reset_pix_base = 0;
+  int reset_prior_base = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && core_low_count == 0)
+      core_reset_count++;
+    if (!rst_n || core_reset_arriving()) begin
+      core_reset_last_edge = cycle;
+      reset_frames_base = frames_done;
+      reset_pix_base = tuser_edges_pix.size();
+      reset_prior_base = tuser_edges_prior.size();
+    end
+  end
+
+  always @(posedge axil_clk)
+    if (!axil_rst_n && axil_low_count == 0)
+      axil_reset_count++;
+
+  function automatic bit in_core_reset_window(longint accepted);
+    return !rst_n || accepted <= core_reset_last_edge + longint'(CORE_GRACE);
+  endfunction
+
+  // earliest edge at which frame n after the last core reset can have
+  // started, or NEVER while its tuser beats have not both been taken
+  function automatic longint frame_start_floor(int n);
+    longint floor;
+    int pix;
+    int prior;
+    pix = reset_pix_base + n;
+    prior = reset_prior_base + n;
+    if (n < 0 || pix >= tuser_edges_pix.size() || prior >= tuser_edges_prior.size())
+      return NEVER;
+    floor = core_reset_last_edge;
+    if (tuser_edges_pix[pix] > floor)
+      floor = tuser_edges_pix[pix];
+    if (tuser_edges_prior[prior] > floor)
+      floor = tuser_edges_prior[prior];
+    if (n > 0 && frame_end_edges[reset_frames_base + n - 1] > floor)
+      floor = frame_end_edges[reset_frames_base + n - 1];
+    return floor;
+  endfunction
+
+  // frames finished after the last core reset and before the given edge
+  function automatic int frames_ended_before(longint accepted);
+    int count;
+    count = 0;
+    for (int i = reset_frames_base; i < frame_end_edges.size(); i++)
+      if (frame_end_edges[i] < accepted)
+        count++;
+    return count;
   endfunction
 
   // stream protocol and core reset checks
@@ -737,6 +819,125 @@ module ofe_tb;
     end
   end
 
+  // copy status, judged on every read of COPY_STATUS and STALL_CYCLES
+  longint read_accept_edge = 0;
+  int copy_core_epoch = -1;
+  int copy_axil_epoch = -1;
+  bit copy_previous_valid = 0;
+  logic [3:0] copy_previous_busy;
+  int copy_previous_frames;
+  int copy_rise_frame [4] = '{-1, -1, -1, -1};
+  bit copy_fell [4] = '{0, 0, 0, 0};
+  bit copy_armed [4] = '{0, 0, 0, 0};
+  bit copy_done_seen [4] = '{0, 0, 0, 0};
+  longint copy_done_edge [4];
+  int stall_epoch = -1;
+  logic [31:0] stall_last [4];
+  int frames_checked = 0;
+  logic [3:0] copy_clear_mask = 4'hF;
+  int stall_base_epoch = -1;
+  logic [31:0] stall_base [4];
+
+  function automatic void note_copy_status(logic [31:0] value, longint accepted);
+    logic [3:0] busy;
+    logic [3:0] done;
+    int ended;
+    longint floor;
+    busy = value[3:0];
+    done = value[11:8];
+    if ((value & ~32'h0000_0F0F) != 0)
+      report_error($sformatf("COPY_STATUS reads 0x%h: bits outside COPY_BUSY and COPY_DONE are set", value));
+
+    // a core reset clears COPY_BUSY; reads while it arrives are judged by the runs
+    if (in_core_reset_window(accepted)) begin
+      copy_previous_valid = 0;
+      return;
+    end
+    if (copy_core_epoch != core_reset_count) begin
+      copy_core_epoch = core_reset_count;
+      copy_previous_valid = 0;
+      for (int k = 0; k < 4; k++) begin
+        copy_rise_frame[k] = -1;
+        copy_fell[k] = 0;
+        copy_armed[k] = 0;
+      end
+    end
+    if (copy_axil_epoch != axil_reset_count) begin
+      copy_axil_epoch = axil_reset_count;
+      for (int k = 0; k < 4; k++) begin
+        copy_armed[k] = 0;
+        copy_done_seen[k] = 0;
+      end
+    end
+
+    ended = frames_ended_before(accepted);
+    for (int k = 0; k < 4; k++) begin
+      // a rise seen between two reads of one frame
+      if (copy_previous_valid && ended == copy_previous_frames && busy[k] && !copy_previous_busy[k]) begin
+        floor = frame_start_floor(ended);
+        if (floor == NEVER)
+          report_error($sformatf("COPY_BUSY bit %0d rose before both tuser beats of frame %0d were taken",
+                                 k, ended));
+        else if (accepted - floor <= longint'(COPY_START_CYCLES))
+          report_error($sformatf("COPY_BUSY bit %0d reads one %0d cycles after frame %0d could start, expected more than %0d",
+                                 k, accepted - floor, ended, COPY_START_CYCLES));
+        if (copy_rise_frame[k] == ended && copy_fell[k])
+          report_error($sformatf("COPY_BUSY bit %0d fell and rose again within frame %0d", k, ended));
+        copy_rise_frame[k] = ended;
+        copy_fell[k] = 0;
+      end
+      if (copy_previous_valid && !busy[k] && copy_previous_busy[k])
+        copy_fell[k] = 1;
+
+      // busy until the read at which the done bit first reads one
+      if (copy_armed[k] && !busy[k] && !done[k])
+        report_error($sformatf("COPY_STATUS reads 0x%h: copy %0d is neither busy nor done after a read that showed it busy",
+                               value, k));
+      if (done[k])
+        copy_armed[k] = 0;
+      else if (busy[k])
+        copy_armed[k] = 1;
+      if (done[k] && !copy_done_seen[k]) begin
+        copy_done_seen[k] = 1;
+        copy_done_edge[k] = accepted;
+        if (busy[k] && copy_rise_frame[k] >= 0
+            && accepted <= frame_start_floor(copy_rise_frame[k] + 1) + longint'(COPY_START_CYCLES))
+          report_error($sformatf("COPY_STATUS reads 0x%h: COPY_BUSY bit %0d is still one at the first read of its COPY_DONE bit",
+                                 value, k));
+      end
+    end
+    copy_previous_valid = 1;
+    copy_previous_busy = busy;
+    copy_previous_frames = ended;
+  endfunction
+
+  // the counts only grow between core resets
+  function automatic void note_stall_count(int k, logic [31:0] value, longint accepted);
+    if (in_core_reset_window(accepted))
+      return;
+    if (stall_epoch != core_reset_count) begin
+      stall_epoch = core_reset_count;
+      for (int i = 0; i < 4; i++)
+        stall_last[i] = 32'h0;
+    end
+    if (value < stall_last[k])
+      report_error($sformatf("STALL_CYCLES%0d went down from %0d to %0d", k, stall_last[k], value));
+    stall_last[k] = value;
+  endfunction
+
+  // one place judges the copy reads, so that the judging code is built once
+  bit note_request = 0;
+  logic [7:0] note_address;
+  logic [31:0] note_data;
+
+  always @(posedge note_request) begin
+    if (note_address == COPY_STATUS)
+      note_copy_status(note_data, read_accept_edge);
+    else
+      note_stall_count(int'(note_address - STALL_CYCLES0) / 4, note_data, read_accept_edge);
+    note_request = 0;
+  end
+
   // register port master
   // drive and sample at the falling clk edge before each axil_clk rise, so
   // that the master never races the design at the rising edge
@@ -798,6 +999,12 @@ module ofe_tb;
     end
     if (s_axil_bresp !== 2'b00)
       report_error($sformatf("write to 0x%h: bresp %b, not OKAY", address, s_axil_bresp));
+    if (address == COPY_STATUS && strobe[1])
+      for (int k = 0; k < 4; k++)
+        if (data[8 + k]) begin
+          copy_done_seen[k] = 0;
+          copy_armed[k] = 0;
+        end
   endtask
 
   task automatic axil_read(input logic [7:0] address, output logic [31:0] data, input bit now = 0);
@@ -812,6 +1019,7 @@ module ofe_tb;
       waited++;
       axil_timeout($sformatf("read of 0x%h", address), waited);
     end
+    read_accept_edge = cycle;
     axil_step();
     s_axil_arvalid = 1'b0;
     if (s_axil_rvalid !== 1'b1)
@@ -825,6 +1033,12 @@ module ofe_tb;
     data = s_axil_rdata;
     if (s_axil_rresp !== 2'b00)
       report_error($sformatf("read of 0x%h: rresp %b, not OKAY", address, s_axil_rresp));
+    if (address >= COPY_STATUS && address < STALL_CYCLES0 + 8'd16 && address[1:0] == 2'b00) begin
+      note_address = address;
+      note_data = data;
+      note_request = 1;
+      wait (!note_request);
+    end
   endtask
 
   task automatic check_register(input logic [7:0] address, input logic [31:0] want,
@@ -861,15 +1075,17 @@ module ofe_tb;
 
   // register model for the register test
   logic [31:0] reset_value [REGISTER_COUNT] = '{32'h0, 32'h0, 32'd1080, 32'h24800, 32'h1F000,
-                                                32'h1C800, 32'hA0, 32'h0, 32'h0, 32'h4F464531};
+                                                32'h1C800, 32'hA0, 32'h0, 32'h0, 32'h4F464531,
+                                                32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
   logic [31:0] write_mask [REGISTER_COUNT] = '{32'h3, 32'h0, 32'h7FE, 32'h7FFFF, 32'h7FFFF,
-                                               32'h7FFFF, 32'hFF, 32'h0, 32'h0, 32'h0};
+                                               32'h7FFFF, 32'hFF, 32'h0, 32'h0, 32'h0,
+                                               32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
   logic [31:0] model [REGISTER_COUNT];
 
   function automatic void model_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
     int index;
     logic [31:0] byte_mask;
-    if (address[1:0] != 2'b00 || address >= 8'h28)
+    if (address[1:0] != 2'b00 || address >= 8'h3C)
       return;
     index = int'(address[7:2]);
     byte_mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
@@ -895,6 +1111,8 @@ module ofe_tb;
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
     outputs_known = 1;
+    if (test_name != "shift")
+      check_copies_cleared(32'h0, "after the first reset");
   endtask
 
   task automatic program_case(int id, logic [31:0] height_value = 0);
@@ -905,14 +1123,45 @@ module ofe_tb;
     axil_write(HOLE_VAR, case_cfg[id][5]);
   endtask
 
+  // While a run waits, one process reads COPY_STATUS all the time and checks
+  // each finished frame's copies. It is the only caller of the checks, so
+  // that the simulator builds them once.
+  bit watching = 0;
+  bit watcher_busy = 0;
+
+  initial
+    forever begin
+      wait (watching);
+      watcher_busy = 1;
+      watch_copies();
+      watcher_busy = 0;
+    end
+
+  task automatic watch_copies();
+    logic [31:0] value;
+    if (frames_checked < frames_done) begin
+      check_copy_frame(frames_checked);
+      frames_checked++;
+    end else begin
+      axil_read(COPY_STATUS, value);
+    end
+  endtask
+
+  task automatic stop_watching();
+    watching = 0;
+    wait (!watcher_busy);
+  endtask
+
   task automatic wait_frames(int count);
-    while (frames_done < count)
-      @(posedge clk);
+    watching = 1;
+    wait (frames_done >= count && frames_checked >= frames_done);
+    stop_watching();
   endtask
 
   task automatic wait_beats(int count);
-    while (post_beats_total < count)
-      @(posedge clk);
+    watching = 1;
+    wait (post_beats_total >= count);
+    stop_watching();
   endtask
 
   // no beat may follow the last frame, and every input beat must have been taken
@@ -924,6 +1173,92 @@ module ofe_tb;
     for (int s = 0; s < 2; s++)
       if (!stream_idle(s))
         report_error($sformatf("%s stream: beat %0d was never taken", stream_label[s], stream_next[s]));
+    check_copies_idle("at the end of the run");
+  endtask
+
+  // after a frame: every copy done, then COPY_BUSY zero, stalls within the
+  // frame, and COPY_DONE cleared under wstrb[1] only
+  task automatic check_copy_frame(int frame);
+    logic [31:0] value;
+    logic [31:0] cycles;
+    logic [31:0] stalls [4];
+    longint next_floor;
+    longint last_idle_read;
+    int tries;
+    string order;
+
+    tries = 0;
+    do begin
+      axil_read(COPY_STATUS, value);
+      tries++;
+      if (tries > COPY_DONE_TRIES) begin
+        report_error($sformatf("frame %0d: COPY_DONE never read 0xF; last COPY_STATUS 0x%h", frame, value));
+        return;
+      end
+    end while (value[11:8] != 4'hF);
+    next_floor = frame_start_floor(frame - reset_frames_base + 1);
+    if (value[3:0] != 4'h0)
+      report_error($sformatf("frame %0d: COPY_STATUS reads 0x%h once COPY_DONE reads 0xF, expected COPY_BUSY 0",
+                             frame, value));
+
+    // COPY_DONE and FRAME_DONE are not ordered; the log shows how they fell
+    order = "";
+    for (int k = 0; k < 4; k++)
+      order = {order, $sformatf(" %0d", copy_done_edge[k] - frame_end_edges[frame])};
+    $display("frame %0d: COPY_DONE bits first read at%s cycles from the last posterior beat",
+             frame, order);
+
+    if (stall_base_epoch != core_reset_count) begin
+      stall_base_epoch = core_reset_count;
+      for (int k = 0; k < 4; k++)
+        stall_base[k] = 32'h0;
+    end
+    for (int k = 0; k < 4; k++)
+      axil_read(STALL_CYCLES0 + 8'(4 * k), stalls[k]);
+    last_idle_read = read_accept_edge;
+    if (last_idle_read > next_floor + longint'(COPY_START_CYCLES))
+      report_error($sformatf("frame %0d: the copy checks read too late, %0d cycles after the next frame could start",
+                             frame, last_idle_read - next_floor));
+    axil_read(FRAME_CYCLES, cycles);
+    for (int k = 0; k < 4; k++) begin
+      if (stalls[k] - stall_base[k] > cycles)
+        report_error($sformatf("frame %0d: STALL_CYCLES%0d grew by %0d, more than FRAME_CYCLES %0d",
+                               frame, k, stalls[k] - stall_base[k], cycles));
+      stall_base[k] = stalls[k];
+    end
+
+    axil_write(COPY_STATUS, 32'h0000_0F00, 4'b0001);
+    check_register(COPY_STATUS, 32'h0000_0F00, 32'hFFFF_FF00,
+                   $sformatf("after frame %0d and a write of 0xF00 with wstrb 0001", frame));
+    axil_write(COPY_STATUS, {20'h0, copy_clear_mask, 8'h00}, 4'b0010);
+    check_register(COPY_STATUS, {20'h0, ~copy_clear_mask, 8'h00}, 32'hFFFF_FF00,
+                   $sformatf("after frame %0d and a write of 0x%h00 with wstrb 0010", frame, copy_clear_mask));
+  endtask
+
+  task automatic check_copies_idle(string when);
+    logic [31:0] value;
+    logic [31:0] count;
+    wait_frames(frames_done);
+    for (int k = 0; k < 4; k++) begin
+      axil_read(STALL_CYCLES0 + 8'(4 * k), count);
+      if (stall_base_epoch == core_reset_count && count != stall_base[k])
+        report_error($sformatf("STALL_CYCLES%0d reads %0d %s, %0d after the last frame, with no copy busy since",
+                               k, count, when, stall_base[k]));
+    end
+    axil_read(COPY_STATUS, value);
+    if (value[3:0] != 4'h0)
+      report_error($sformatf("COPY_STATUS reads 0x%h %s, expected COPY_BUSY 0", value, when));
+  endtask
+
+  // COPY_BUSY and every STALL_CYCLES count zero, COPY_DONE as given
+  task automatic check_copies_cleared(logic [31:0] done, string when, bit now = 0);
+    logic [31:0] count;
+    check_register(COPY_STATUS, done, 32'hFFFF_FFFF, when, now);
+    for (int k = 0; k < 4; k++) begin
+      axil_read(STALL_CYCLES0 + 8'(4 * k), count);
+      if (count != 32'h0)
+        report_error($sformatf("STALL_CYCLES%0d reads %0d %s, expected 0", k, count, when));
+    end
   endtask
 
   function automatic longint frame_span(int slot, longint pix_tuser, longint prior_tuser);
@@ -1027,7 +1362,7 @@ module ofe_tb;
     int b;
     logic [31:0] got;
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
-    logic [7:0] unmapped [7] = '{8'h28, 8'h2C, 8'h30, 8'h3C, 8'h40, 8'h80, 8'hFC};
+    logic [7:0] unmapped [7] = '{8'h3C, 8'h40, 8'h44, 8'h48, 8'h80, 8'hC0, 8'hFC};
     logic [31:0] height_a;
     logic [31:0] height_b;
     bit address_seen;
@@ -1037,6 +1372,11 @@ module ofe_tb;
     longint data_edge;
     longint read_edge;
     int waited;
+    logic [31:0] stalls [4];
+    logic [31:0] copy_writes [6] = '{32'hFFFF_F0FF, 32'h0000_0200, 32'h0000_0F00, 32'h0000_000F,
+                                     32'h0000_0500, 32'hFFFF_FFFF};
+    logic [3:0] copy_strobes [6] = '{4'b1101, 4'b0010, 4'b0001, 4'b1111, 4'b0011, 4'b1111};
+    logic [3:0] copy_left [6] = '{4'hF, 4'hD, 4'hD, 4'hD, 4'h8, 4'h0};
 
     pick_cases(first_name, second_name);
     load_case(first_name, a);
@@ -1225,6 +1565,7 @@ module ofe_tb;
     if (frames_done != 1)
       report_error("the second frame ended before the status checks; they are not meaningful");
     check_register(STATUS, BUSY, BUSY, "during the second frame");
+    copy_clear_mask = 4'h0;
     wait_frames(2);
     poll_register(FRAME_COUNT, 2, 32'hFFFF_FFFF, "after the second frame");
     check_frame_cycles(1, tuser_edges_pix[1], tuser_edges_prior[1]);
@@ -1237,6 +1578,22 @@ module ofe_tb;
     axil_write(STATUS, FRAME_DONE);
     check_irq(1'b0, "after FRAME_DONE was cleared");
     check_register(FRAME_HEIGHT, height_b & 32'h7FE, 32'hFFFF_FFFF, "at the end");
+
+    // COPY_DONE outlives the FRAME_DONE clear, drives no irq, and clears
+    // only under wstrb[1]; COPY_BUSY and the counts ignore writes
+    check_register(COPY_STATUS, 32'h0000_0F00, 32'hFFFF_FFFF, "after FRAME_DONE was cleared");
+    check_irq(1'b0, "with COPY_DONE set, FRAME_DONE clear and IRQ_ENABLE set");
+    for (int k = 0; k < 4; k++)
+      axil_read(STALL_CYCLES0 + 8'(4 * k), stalls[k]);
+    foreach (copy_writes[i]) begin
+      axil_write(COPY_STATUS, copy_writes[i], copy_strobes[i]);
+      check_register(COPY_STATUS, {20'h0, copy_left[i], 8'h00}, 32'hFFFF_FFFF,
+                     $sformatf("after writing 0x%h with wstrb %b", copy_writes[i], copy_strobes[i]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      axil_write(STALL_CYCLES0 + 8'(4 * k), ~stalls[k]);
+      check_register(STALL_CYCLES0 + 8'(4 * k), stalls[k], 32'hFFFF_FFFF, "after a write");
+    end
     finish_traffic();
   endtask
 
@@ -1294,6 +1651,7 @@ module ofe_tb;
     int a;
     int cut;
     int next;
+    logic [31:0] copies;
     pick_cases(first_name, second_name);
     load_case(first_name, a);
     cut = 0;
@@ -1308,8 +1666,12 @@ module ofe_tb;
     send_frame(a, cut);
     wait_beats(20);
     check_register(STATUS, BUSY, BUSY, "before the first core reset");
+    axil_read(COPY_STATUS, copies);
+    if (copies[3:0] == 4'h0)
+      report_error("no copy read busy before the first core reset; its COPY_BUSY check is not meaningful");
     core_reset_pulse(12, 0);
-    check_register(FRAME_COUNT, 0, 32'hFFFF_FFFF, "in the first cycle after the first core reset", 1);
+    check_copies_cleared(copies & 32'h0000_0F00, "in the first cycle after the first core reset", 1);
+    check_register(FRAME_COUNT, 0, 32'hFFFF_FFFF, "after the first core reset");
     check_register(STATUS, 0, BUSY, "after the first core reset");
     check_kept_registers(a, "after the first core reset");
     drop_expected_head();
@@ -1317,9 +1679,12 @@ module ofe_tb;
     // the rest of the cut frame is dropped, the next frame is whole
     expect_frame(a, next);
     send_frame(a, next);
+    copy_clear_mask = 4'hA;
     wait_frames(1);
+    copy_clear_mask = 4'hF;
     poll_register(FRAME_COUNT, 1, 32'hFFFF_FFFF, "after the frame that followed the core reset");
     check_register(STATUS, FRAME_DONE, BUSY | FRAME_DONE, "before the second core reset");
+    check_register(COPY_STATUS, 32'h0000_0500, 32'hFFFF_FFFF, "before the second core reset");
 
     // core reset after the prior tuser beat and before the pixel one
     @(negedge clk);
@@ -1335,7 +1700,9 @@ module ofe_tb;
     check_register(FRAME_COUNT, 0, 32'hFFFF_FFFF, "in the first cycle after the second core reset", 1);
     check_register(FRAME_CYCLES, 0, 32'hFFFF_FFFF, "after the second core reset");
     check_register(STATUS, FRAME_DONE, BUSY | FRAME_DONE, "after the second core reset");
+    check_copies_cleared(32'h0000_0500, "after the second core reset");
     check_kept_registers(a, "after the second core reset");
+    axil_write(COPY_STATUS, 32'h0000_0F00, 4'b0010);
     @(negedge clk);
     push_stream(1, case_prior_base[a] + cut * block_frame_beats(a) + 1, block_frame_beats(a) - 1, 0, 0);
     expect_frame(a, next);
@@ -1374,6 +1741,7 @@ module ofe_tb;
       @(posedge clk);
     core_reset_edges(1);
     drop_expected_head();
+    check_copies_cleared(32'h0, "after the short core reset");
     expect_frame(other, 0);
     send_frame(other, 0);
     wait_frames(1);
@@ -1402,6 +1770,7 @@ module ofe_tb;
     int f1;
     int f2;
     logic [31:0] got;
+    logic [31:0] stalls [4];
     pick_cases(first_name, second_name);
     load_case(first_name, a);
     f1 = case_frames[a] > 1 ? 1 : 0;
@@ -1412,7 +1781,9 @@ module ofe_tb;
     axil_write(CONTROL, ENABLE | IRQ_ENABLE);
     expect_frame(a, 0);
     send_frame(a, 0);
+    copy_clear_mask = 4'h0;
     wait_frames(1);
+    copy_clear_mask = 4'hF;
     poll_register(STATUS, FRAME_DONE, FRAME_DONE, "after the first frame");
     check_irq(1'b1, "after the first frame");
 
@@ -1422,12 +1793,25 @@ module ofe_tb;
     send_frame(a, f2);
     wait_beats(block_frame_beats(a) + ROW_BEATS * 3 / 2);
     check_register(STATUS, BUSY, BUSY, "before the register reset");
+
+    // Every copy has started, and none can be done: a copy's last word may
+    // enter the merge only once block row H/2 - 2 has been sent.
+    check_register(COPY_STATUS, 32'h0000_0F0F, 32'hFFFF_FFFF, "before the register reset");
+    for (int k = 0; k < 4; k++)
+      axil_read(STALL_CYCLES0 + 8'(4 * k), stalls[k]);
     axil_step();
     axil_rst_n = 1'b0;
     axil_steps(12);
     axil_rst_n = 1'b1;
-    check_register(CONTROL, 32'h0, 32'hFFFF_FFFF, "in the first cycle after the register reset", 1);
-    for (int i = 1; i < REGISTER_COUNT - 3; i++)
+    check_register(COPY_STATUS, 32'h0000_000F, 32'hFFFF_FFFF, "in the first cycle after the register reset", 1);
+    for (int k = 0; k < 4; k++) begin
+      axil_read(STALL_CYCLES0 + 8'(4 * k), got);
+      if (got < stalls[k])
+        report_error($sformatf("STALL_CYCLES%0d reads %0d after the register reset, %0d before it",
+                               k, got, stalls[k]));
+    end
+    check_register(CONTROL, 32'h0, 32'hFFFF_FFFF, "after the register reset");
+    for (int i = 1; i < 7; i++)
       check_register(8'(i * 4), reset_value[i], i == 1 ? FRAME_DONE : 32'hFFFF_FFFF,
                      "after the register reset");
     check_register(ID, reset_value[9], 32'hFFFF_FFFF, "after the register reset");
@@ -1458,6 +1842,44 @@ module ofe_tb;
   int stall_at [6] = '{100, 400, 700, 1060, 1400, 1750};
   int stall_length [6] = '{320, 450, 301, 600, 380, 340};
 
+  // hold the pixel stream back in mid-row of the first frame, past the
+  // middle of the image, and see every copy count the stall
+  task automatic starve_copies(int id);
+    logic [31:0] start_count [4];
+    logic [31:0] end_count [4];
+    longint start_edge [4];
+    longint end_edge [4];
+    longint held;
+    int row;
+    row = 6 + case_height[id] / 2;
+    watching = 1;
+    wait (beats_taken[0] >= row * ROW_BEATS + ROW_BEATS / 2);
+    stop_watching();
+    @(negedge clk);
+    hold_first_edge[0] = -1;
+    stream_hold[0] = STARVE_CYCLES;
+    for (int k = 0; k < 4; k++) begin
+      axil_read(STALL_CYCLES0 + 8'(4 * k), start_count[k]);
+      start_edge[k] = read_accept_edge;
+    end
+    watching = 1;
+    wait (stream_hold[0] == 0);
+    stop_watching();
+    for (int k = 0; k < 4; k++) begin
+      axil_read(STALL_CYCLES0 + 8'(4 * k), end_count[k]);
+      end_edge[k] = read_accept_edge;
+    end
+    for (int k = 0; k < 4; k++) begin
+      held = (end_edge[k] < hold_last_edge[0] ? end_edge[k] : hold_last_edge[0])
+           - (start_edge[k] > hold_first_edge[0] ? start_edge[k] : hold_first_edge[0]);
+      $display("copy %0d: STALL_CYCLES grew by %0d while the pixel stream was held %0d cycles (row %0d)",
+               k, end_count[k] - start_count[k], held, row);
+      if (longint'(end_count[k] - start_count[k]) < held - longint'(STARVE_ISSUE_LIMIT + STALL_LATENCY))
+        report_error($sformatf("STALL_CYCLES%0d grew by %0d while the pixel stream was held %0d cycles, expected at least %0d",
+                               k, end_count[k] - start_count[k], held, held - (STARVE_ISSUE_LIMIT + STALL_LATENCY)));
+    end
+  endtask
+
   task automatic run_backpressure();
     string first_name;
     string second_name;
@@ -1475,13 +1897,19 @@ module ofe_tb;
     send_frame(id, 0, 0, 700, 30);
     expect_frame(id, case_frames[id] - 1);
     send_frame(id, case_frames[id] - 1, 700, 0, 30);
-    foreach (stall_at[i])
-      if (stall_at[i] < 2 * block_frame_beats(id)) begin
-        wait_beats(stall_at[i]);
-        @(negedge clk);
-        post_stall_left = stall_length[i];
+    fork
+      foreach (stall_at[i])
+        if (stall_at[i] < 2 * block_frame_beats(id)) begin
+          while (post_beats_total < stall_at[i])
+            @(posedge clk);
+          @(negedge clk);
+          post_stall_left = stall_length[i];
+        end
+      begin
+        starve_copies(id);
+        wait_frames(2);
       end
-    wait_frames(2);
+    join
     post_random_percent = 0;
     poll_register(FRAME_COUNT, 2, 32'hFFFF_FFFF, "after the frames under backpressure");
     finish_traffic();

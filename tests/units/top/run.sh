@@ -32,12 +32,14 @@ run_bench() {
 }
 
 run_bench tb_regs rtl/ofe_regs.v
+run_bench tb_copy_status rtl/ofe_copy_status.v
 run_bench tb_frame_ctrl rtl/ofe_frame_ctrl.v rtl/ofe_stream_in.v $gate
 run_bench tb_row_dist rtl/ofe_row_dist.v rtl/ofe_rr_arbiter.v $memory $gate
 run_bench tb_prior_dist rtl/ofe_prior_dist.v rtl/ofe_rr_arbiter.v $memory $gate
 run_bench tb_post_merge rtl/ofe_post_merge.v rtl/ofe_rr_arbiter.v $memory $gate
 run_bench tb_top tests/units/top/strip_model.sv rtl/ofe_top.v rtl/ofe_reset_ctrl.v rtl/ofe_regs.v \
   rtl/ofe_frame_ctrl.v rtl/ofe_stream_in.v rtl/ofe_row_dist.v rtl/ofe_prior_dist.v rtl/ofe_post_merge.v \
-  rtl/ofe_xrelay.v rtl/ofe_scan_hop.v rtl/ofe_rr_arbiter.v rtl/ofe_sync.v rtl/ofe_clock_mux.v $mux $memory $gate
+  rtl/ofe_copy_status.v rtl/ofe_xrelay.v rtl/ofe_scan_hop.v rtl/ofe_rr_arbiter.v rtl/ofe_sync.v \
+  rtl/ofe_clock_mux.v $mux $memory $gate
 
 exit $failed

@@ -81,6 +81,22 @@ module ofe_strip (
   reg         right_valid;
   reg         right_credit;
 
+  // stat outputs as the partition times them; the bench may hold the last
+  // column of one frame back, as a copy waiting for its last predictions
+  reg         busy_reg;
+  reg         done_reg;
+  reg         stall_reg;
+  reg         done_pending;
+  reg         last_loaded;
+  reg         words_out;
+  reg         columns_done;
+  integer     column_wait;
+  integer     frame_index;
+  integer     delayed_frame = -1;
+  integer     last_column_delay = 0;
+  integer     stall_cycles = 0;
+  integer     done_pulses = 0;
+
   assign scan_out = scan_in;
   assign pix_ready = pix_ready_reg;
   assign prior_ready = prior_ready_reg;
@@ -94,9 +110,9 @@ module ofe_strip (
   assign xr_tx_data = right_data;
   assign xr_tx_valid = right_valid;
   assign xr_rx_credit = right_credit;
-  assign stat_busy = 1'b0;
-  assign stat_frame_done = 1'b0;
-  assign stat_stall = 1'b0;
+  assign stat_busy = busy_reg;
+  assign stat_frame_done = done_reg;
+  assign stat_stall = stall_reg;
 
   function automatic [53:0] entry(input integer source, input integer number);
     entry = {2'd1, 10'd0, 10'd0, source[15:0], number[15:0]};
@@ -125,13 +141,34 @@ module ofe_strip (
       right_received = 0;
       left_credits = 4;
       right_credits = 4;
+      busy_reg <= 1'b0;
+      done_reg <= 1'b0;
+      stall_reg <= 1'b0;
+      done_pending <= 1'b0;
+      last_loaded = 1'b0;
+      words_out = 1'b0;
+      columns_done = 1'b0;
+      column_wait = 0;
+      frame_index = 0;
     end else begin
+      if (stall_reg)
+        stall_cycles = stall_cycles + 1;
+      if (done_reg)
+        done_pulses = done_pulses + 1;
+      done_reg <= done_pending;
+      done_pending <= 1'b0;
+      if (done_pending)
+        busy_reg <= 1'b0;
+      stall_reg <= height != 0 && pix_row >= 6 && !columns_done && !(pix_valid && pix_ready_reg);
+
       // window beats
       if (pix_valid && pix_ready_reg) begin
         if (pix_sof !== (pix_row == 0 && pix_beat == 0) || pix_eol !== (pix_beat == 63))
           $fatal(1, "copy %0d: pix_sof %b pix_eol %b at row %0d beat %0d", index, pix_sof, pix_eol, pix_row, pix_beat);
-        if (pix_sof)
+        if (pix_sof) begin
           height = cfg_frame_height;
+          busy_reg <= 1'b1;
+        end
         if (height < 8 || height > 16)
           $fatal(1, "copy %0d: frame height %0d", index, height);
         window[pix_row * 64 + pix_beat] = pix_data;
@@ -139,7 +176,17 @@ module ofe_strip (
         if (pix_beat == 64) begin
           pix_beat = 0;
           pix_row = pix_row + 1;
+          if (pix_row == height + 6)
+            column_wait = frame_index == delayed_frame ? last_column_delay : 0;
         end
+      end
+
+      // the frame's last column, held back past the last word when asked
+      if (height != 0 && pix_row == height + 6 && !columns_done && (words_out || column_wait == 0)) begin
+        if (column_wait == 0)
+          columns_done = 1'b1;
+        else
+          column_wait = column_wait - 1;
       end
 
       // prior walks
@@ -162,6 +209,10 @@ module ofe_strip (
       end
 
       // posterior words once the row's inputs are in
+      if (post_valid_reg && post_ready && last_loaded) begin
+        last_loaded = 1'b0;
+        words_out = 1'b1;
+      end
       if (!post_valid_reg || post_ready) begin
         post_valid_reg <= 1'b0;
         if (height != 0 && out_row < height && pix_row >= out_row + 7 && prior_row >= out_row / 2 + 1) begin
@@ -169,6 +220,7 @@ module ofe_strip (
           post_data_reg <= window[(out_row + 6) * 64 + out_word + 2] ^ prior[out_row / 2 * 60 + out_word];
           post_sof_reg <= out_row == 0 && out_word == 0;
           post_eol_reg <= out_word == 59;
+          last_loaded = out_row == height - 1 && out_word == 59;
           out_word = out_word + 1;
           if (out_word == 60) begin
             out_word = 0;
@@ -177,8 +229,14 @@ module ofe_strip (
         end
       end
 
-      // next frame once every input of this one is in and every word is out
-      if (height != 0 && out_row == height && pix_row == height + 6 && prior_row == height / 2) begin
+      // next frame once the last word is handed over and the last column is done
+      if (height != 0 && words_out && columns_done) begin
+        if (out_row != height || prior_row != height / 2)
+          $fatal(1, "copy %0d: frame done with %0d rows out and %0d prior rows in", index, out_row, prior_row);
+        done_pending <= 1'b1;
+        words_out = 1'b0;
+        columns_done = 1'b0;
+        frame_index = frame_index + 1;
         if (index == 0)
           for (integer beat = 0; beat < 2; beat = beat + 1)
             for (integer row = 0; row < height + 6; row = row + 1)
@@ -229,7 +287,7 @@ module ofe_strip (
         right_credits = right_credits - 1;
       end
 
-      pix_ready_reg <= ($urandom % 100) < 60;
+      pix_ready_reg <= ($urandom % 100) < 60 && !(height != 0 && pix_row == height + 6);
       prior_ready_reg <= ($urandom % 100) < 50;
     end
   end

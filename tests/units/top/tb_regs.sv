@@ -15,6 +15,9 @@ module tb_regs;
   reg  [31:0] frame_count = 32'd0;
   reg  [31:0] frame_cycles = 32'd0;
   reg         frame_done_event = 1'b0;
+  reg  [3:0]  copy_busy = 4'd0;
+  reg  [3:0]  copy_done_event = 4'd0;
+  reg  [127:0] stall_counts = 128'd0;
 
   wire        awready;
   wire        wready;
@@ -38,6 +41,7 @@ module tb_regs;
   integer last_write_edge = -1;
   integer last_read_edge = -1;
   integer edge_count = 0;
+  integer copy_event_edge = -1;
 
   always #1 clk = !clk;
 
@@ -71,7 +75,10 @@ module tb_regs;
     .busy(busy),
     .frame_count(frame_count),
     .frame_cycles(frame_cycles),
-    .frame_done_event(frame_done_event)
+    .frame_done_event(frame_done_event),
+    .copy_busy(copy_busy),
+    .copy_done_event(copy_done_event),
+    .stall_counts(stall_counts)
   );
 
   task automatic fail(input [8*64-1:0] what, input [31:0] got, input [31:0] want);
@@ -106,6 +113,8 @@ module tb_regs;
       read_accepts = read_accepts + 1;
       last_read_edge = edge_count;
     end
+    if (copy_done_event != 4'd0)
+      copy_event_edge = edge_count;
   end
 
   task automatic axi_write(input [7:0] address, input [31:0] data, input [3:0] strobe);
@@ -173,6 +182,79 @@ module tb_regs;
       expect_read(8'h1C, 32'h0);
       expect_read(8'h20, 32'h0);
       expect_read(8'h24, 32'h4F464531);
+      expect_read(8'h28, 32'h0);
+      expect_read(8'h2C, 32'h0);
+      expect_read(8'h30, 32'h0);
+      expect_read(8'h34, 32'h0);
+      expect_read(8'h38, 32'h0);
+    end
+  endtask
+
+  // one register clock cycle, as the stretched event arrives
+  task automatic pulse_copy(input [3:0] copies);
+    begin
+      @(negedge clk);
+      copy_done_event = copies;
+      @(negedge clk);
+      copy_done_event = 4'd0;
+    end
+  endtask
+
+  // cycles from presenting a write to awready, for placing events around the accepting edge
+  integer write_latency;
+
+  task automatic measure_write_latency;
+    begin
+      @(negedge clk);
+      awaddr = 8'h18;
+      wdata = 32'h5A;
+      wstrb = 4'hF;
+      awvalid = 1'b1;
+      wvalid = 1'b1;
+      write_latency = 0;
+      while (!awready) begin
+        @(negedge clk);
+        write_latency = write_latency + 1;
+      end
+      @(negedge clk);
+      awvalid = 1'b0;
+      wvalid = 1'b0;
+      bready = 1'b1;
+      while (!bvalid)
+        @(negedge clk);
+      @(negedge clk);
+      bready = 1'b0;
+    end
+  endtask
+
+  // a clear of every COPY_DONE bit with a done event of one copy at the
+  // accepting edge plus offset
+  task automatic clear_against_event(input integer offset, input [3:0] copies, input [3:0] left);
+    integer step;
+    begin
+      @(negedge clk);
+      awaddr = 8'h28;
+      wdata = 32'h00000F00;
+      wstrb = 4'b0010;
+      awvalid = 1'b1;
+      wvalid = 1'b1;
+      for (step = 0; step < write_latency + 2; step = step + 1) begin
+        copy_done_event = (step == write_latency + offset) ? copies : 4'd0;
+        @(negedge clk);
+        if (step >= write_latency) begin
+          awvalid = 1'b0;
+          wvalid = 1'b0;
+        end
+      end
+      copy_done_event = 4'd0;
+      bready = 1'b1;
+      while (!bvalid)
+        @(negedge clk);
+      @(negedge clk);
+      bready = 1'b0;
+      if (copy_event_edge - last_write_edge !== offset)
+        fail("event placed against the clearing edge", copy_event_edge - last_write_edge, offset);
+      expect_read(8'h28, {20'd0, left, 8'd0});
     end
   endtask
 
@@ -195,11 +277,11 @@ module tb_regs;
 
     // reset values and unmapped space
     check_reset_values;
-    expect_read(8'h28, 32'h0);
+    expect_read(8'h3C, 32'h0);
     expect_read(8'hFC, 32'h0);
     expect_read(8'h01, 32'h0);
-    axi_write(8'h28, 32'hFFFFFFFF, 4'hF);
-    expect_read(8'h28, 32'h0);
+    axi_write(8'h3C, 32'hFFFFFFFF, 4'hF);
+    expect_read(8'h3C, 32'h0);
 
     // field widths
     axi_write(8'h00, 32'hFFFFFFFF, 4'hF);
@@ -369,6 +451,133 @@ module tb_regs;
     @(negedge clk);
     rready = 1'b0;
     @(negedge clk);
+
+    // copy status fields; COPY_BUSY and the counts are read-only
+    copy_busy = 4'b1010;
+    stall_counts = {32'hFFFFFFFF, 32'h80000001, 32'h00012345, 32'h00000007};
+    expect_read(8'h28, 32'h0000000A);
+    expect_read(8'h2C, 32'h00000007);
+    expect_read(8'h30, 32'h00012345);
+    expect_read(8'h34, 32'h80000001);
+    expect_read(8'h38, 32'hFFFFFFFF);
+    axi_write(8'h28, 32'hFFFFF0FF, 4'hF);
+    expect_read(8'h28, 32'h0000000A);
+    axi_write(8'h2C, 32'h0, 4'hF);
+    axi_write(8'h30, 32'h0, 4'hF);
+    axi_write(8'h34, 32'h0, 4'hF);
+    axi_write(8'h38, 32'h0, 4'hF);
+    expect_read(8'h2C, 32'h00000007);
+    expect_read(8'h30, 32'h00012345);
+    expect_read(8'h34, 32'h80000001);
+    expect_read(8'h38, 32'hFFFFFFFF);
+    copy_busy = 4'b0101;
+    expect_read(8'h28, 32'h00000005);
+    copy_busy = 4'b0000;
+
+    // done events set their bits; W1C needs wstrb[1]
+    pulse_copy(4'b0001);
+    expect_read(8'h28, 32'h00000100);
+    pulse_copy(4'b1110);
+    expect_read(8'h28, 32'h00000F00);
+    axi_write(8'h28, 32'h00000F00, 4'b0001);
+    expect_read(8'h28, 32'h00000F00);
+    axi_write(8'h28, 32'hFFFFFFFF, 4'b1101);
+    expect_read(8'h28, 32'h00000F00);
+    axi_write(8'h28, 32'h00000200, 4'b0010);
+    expect_read(8'h28, 32'h00000D00);
+
+    // FRAME_DONE and COPY_DONE clear apart, and only FRAME_DONE drives irq
+    pulse_done;
+    axi_write(8'h04, 32'h00000002, 4'hF);
+    expect_read(8'h04, 32'h0);
+    expect_read(8'h28, 32'h00000D00);
+    axi_write(8'h00, 32'h3, 4'hF);
+    @(negedge clk);
+    if (irq)
+      fail("irq from COPY_DONE", 1, 0);
+    pulse_done;
+    axi_write(8'h28, 32'h00000D00, 4'b0010);
+    expect_read(8'h28, 32'h0);
+    expect_read(8'h04, 32'h2);
+    axi_write(8'h04, 32'h2, 4'h1);
+
+    // a copy done event one edge before, at, and one edge after the clearing edge
+    measure_write_latency;
+    if (write_latency < 1)
+      fail("write latency too short for an event before the edge", write_latency, 1);
+    clear_against_event(-1, 4'b0010, 4'b0000);
+    clear_against_event(0, 4'b0100, 4'b0100);
+    clear_against_event(1, 4'b1000, 4'b1000);
+    axi_write(8'h28, 32'h00000F00, 4'b0010);
+    expect_read(8'h28, 32'h0);
+
+    // a read and a clear of COPY_STATUS at one edge: old value first
+    pulse_copy(4'b1111);
+    @(negedge clk);
+    awaddr = 8'h28;
+    wdata = 32'h00000300;
+    wstrb = 4'b0010;
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    araddr = 8'h28;
+    arvalid = 1'b1;
+    bready = 1'b1;
+    rready = 1'b0;
+    while (!(awready && arready))
+      @(negedge clk);
+    @(negedge clk);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    if (last_read_edge != last_write_edge)
+      fail("read and clear not at one edge", last_read_edge, last_write_edge);
+    if (!rvalid || rdata !== 32'h00000F00)
+      fail("read at the clearing edge", rdata, 32'h00000F00);
+    rready = 1'b1;
+    @(negedge clk);
+    rready = 1'b0;
+    bready = 1'b0;
+    expect_read(8'h28, 32'h00000C00);
+
+    // register reset with copy events before, during and after it, and an
+    // access in the first cycle after it; busy and counts follow their inputs
+    pulse_copy(4'b0001);
+    expect_read(8'h28, 32'h00000D00);
+    copy_busy = 4'b0110;
+    stall_counts = {32'd40, 32'd30, 32'd20, 32'd10};
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    copy_done_event = 4'b0010;
+    @(negedge clk);
+    copy_done_event = 4'b0000;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    araddr = 8'h28;
+    arvalid = 1'b1;
+    while (!arready)
+      @(negedge clk);
+    @(negedge clk);
+    arvalid = 1'b0;
+    if (!rvalid || rdata !== 32'h00000006)
+      fail("COPY_STATUS in the first cycle after reset", rdata, 32'h00000006);
+    rready = 1'b1;
+    @(negedge clk);
+    rready = 1'b0;
+    expect_read(8'h2C, 32'd10);
+    expect_read(8'h30, 32'd20);
+    expect_read(8'h34, 32'd30);
+    expect_read(8'h38, 32'd40);
+    pulse_copy(4'b0100);
+    expect_read(8'h28, 32'h00000406);
+    copy_busy = 4'b0000;
+    stall_counts = 128'd0;
+    axi_write(8'h28, 32'h00000F00, 4'b0010);
+    expect_read(8'h28, 32'h0);
+    expect_read(8'h2C, 32'h0);
+    expect_read(8'h30, 32'h0);
+    expect_read(8'h34, 32'h0);
+    expect_read(8'h38, 32'h0);
 
     // register reset alone in mid-traffic, then an access in the first cycle after it
     axi_write(8'h00, 32'h3, 4'hF);

@@ -266,6 +266,8 @@ module tb_top;
     end
   endtask
 
+  integer read_cycle = 0;
+
   task automatic axi_read(input [7:0] address, output [31:0] data);
     begin
       @(negedge axil_clk);
@@ -274,6 +276,7 @@ module tb_top;
       @(posedge axil_clk);
       while (!arready)
         @(posedge axil_clk);
+      read_cycle = $time / 2;
       @(negedge axil_clk);
       arvalid = 1'b0;
       rready = 1'b1;
@@ -285,10 +288,104 @@ module tb_top;
     end
   endtask
 
+  // copy status against STATUS and FRAME_COUNT, read in turn while the
+  // frames run; the bench holds copy 3's last column of frame 1 back
+  localparam integer COPY_START_CYCLES = 240;
+  localparam integer HELD_COLUMNS = 1500;
+
+  integer start_floor [0:FRAMES-1];
+  integer rises [0:3];
+  reg [3:0] previous_busy = 4'd0;
+  reg [3:0] armed = 4'd0;
+  integer copies_done = 0;
+  integer last_frame_read = -1;
+  integer copy3_late_reads = 0;
+  integer copy3_done_cycle = -1;
+  reg [31:0] stall3_at_end;
+
+  task automatic watch_copies;
+    reg [31:0] status;
+    reg [31:0] count;
+    reg [31:0] copies;
+    reg [31:0] stall3;
+    integer k;
+    integer tries;
+    integer status_cycle;
+    begin
+      for (k = 0; k < 4; k = k + 1)
+        rises[k] = 0;
+      for (k = 1; k < FRAMES; k = k + 1)
+        start_floor[k] = 0;
+      tries = 0;
+      while (copies_done < FRAMES && tries < 20000) begin
+        tries = tries + 1;
+        axi_read(8'h04, status);
+        status_cycle = read_cycle;
+        axi_read(8'h1C, count);
+        if (count + 1 < FRAMES)
+          start_floor[count + 1] = read_cycle;
+        if (count == FRAMES && last_frame_read < 0) begin
+          last_frame_read = read_cycle;
+          axi_read(8'h38, stall3_at_end);
+        end
+        axi_read(8'h28, copies);
+        if (copies & 32'hFFFFF0F0)
+          fail("COPY_STATUS reserved bits", copies, 0);
+        for (k = 0; k < 4; k = k + 1) begin
+          if (copies[k] && !previous_busy[k]) begin
+            if (rises[k] >= FRAMES)
+              fail("COPY_BUSY rose more often than frames were sent", k, rises[k]);
+            else if (read_cycle - start_floor[rises[k]] <= COPY_START_CYCLES)
+              fail("COPY_BUSY rise after the frame could start", read_cycle - start_floor[rises[k]], COPY_START_CYCLES + 1);
+            rises[k] = rises[k] + 1;
+          end
+          if (armed[k] && !copies[k] && !copies[8 + k])
+            fail("copy neither busy nor done after a busy read", k, copies);
+          armed[k] = copies[k] && !copies[8 + k];
+        end
+        previous_busy = copies[3:0];
+
+        // copy 3 still busy after the frame end, with BUSY low, and its
+        // held columns counted as stalls
+        if (last_frame_read >= 0 && copy3_done_cycle < 0) begin
+          if (copies[11]) begin
+            copy3_done_cycle = read_cycle;
+          end else begin
+            if (!copies[3])
+              fail("COPY_BUSY bit 3 after the last frame end", copies, 32'h8);
+            if (status[0] && status_cycle > last_frame_read)
+              fail("BUSY while copy 3 finishes", status, 0);
+            copy3_late_reads = copy3_late_reads + 1;
+          end
+        end
+
+        if (copies[11:8] == 4'hF) begin
+          if (copies[3:0] != 4'h0)
+            fail("COPY_BUSY once COPY_DONE reads 0xF", copies, 32'hF00);
+          copies_done = copies_done + 1;
+          axi_write(8'h28, 32'h00000F00);
+          axi_read(8'h28, copies);
+          if (copies[11:8] != 4'h0)
+            fail("COPY_DONE after the clear", copies, 0);
+        end
+      end
+      if (copies_done != FRAMES)
+        fail("frames with every COPY_DONE bit seen", copies_done, FRAMES);
+      if (copy3_late_reads < 10)
+        fail("reads with copy 3 busy after the frame end", copy3_late_reads, 10);
+      axi_read(8'h38, stall3);
+      $display("copy 3: %0d reads busy after the frame end, STALL_CYCLES3 grew by %0d meanwhile",
+               copy3_late_reads, stall3 - stall3_at_end);
+      if (stall3 - stall3_at_end < HELD_COLUMNS / 4)
+        fail("STALL_CYCLES3 growth after the frame end", stall3 - stall3_at_end, HELD_COLUMNS / 4);
+    end
+  endtask
+
   reg [31:0] value;
   reg [31:0] chain;
   integer    guard;
   integer    step;
+  integer    stall_model [0:3];
 
   initial begin
     repeat (10) @(negedge clk);
@@ -299,19 +396,47 @@ module tb_top;
     if (value !== 32'h4F464531)
       fail("ID", value, 32'h4F464531);
     axi_write(8'h08, HEIGHT);
+    dut.u_strip3.delayed_frame = FRAMES - 1;
+    dut.u_strip3.last_column_delay = HELD_COLUMNS;
+    start_floor[0] = $time / 2;
     axi_write(8'h00, 32'h3);
 
     // frames run while the sink stalls once for longer than a block row
-    wait (received >= 100);
-    stall_until = $time / 2 + 3000;
-    guard = 0;
-    while (received < POST_BEATS * FRAMES && guard < 400000) begin
-      @(negedge clk);
-      guard = guard + 1;
-    end
+    fork
+      watch_copies;
+      begin
+        wait (received >= 100);
+        stall_until = $time / 2 + 3000;
+        guard = 0;
+        while (received < POST_BEATS * FRAMES && guard < 400000) begin
+          @(negedge clk);
+          guard = guard + 1;
+        end
+      end
+    join
     if (received != POST_BEATS * FRAMES)
       fail("posterior beats", received, POST_BEATS * FRAMES);
     repeat (20) @(negedge clk);
+
+    // every stall cycle of every copy counted, and no count moves while idle
+    axi_read(8'h28, value);
+    if (value !== 32'h0)
+      fail("COPY_STATUS after the frames", value, 0);
+    for (step = 0; step < 4; step = step + 1) begin
+      axi_read(8'h2C + 4 * step, value);
+      stall_model[step] = step == 0 ? dut.u_strip0.stall_cycles : step == 1 ? dut.u_strip1.stall_cycles
+                        : step == 2 ? dut.u_strip2.stall_cycles : dut.u_strip3.stall_cycles;
+      if (value !== stall_model[step] || value == 0)
+        fail("STALL_CYCLES against the copy's stall cycles", value, stall_model[step]);
+    end
+    repeat (200) @(negedge clk);
+    for (step = 0; step < 4; step = step + 1) begin
+      axi_read(8'h2C + 4 * step, value);
+      if (value !== stall_model[step])
+        fail("STALL_CYCLES while idle", value, stall_model[step]);
+    end
+    if (dut.u_strip0.done_pulses != FRAMES || dut.u_strip3.done_pulses != FRAMES)
+      fail("done pulses of the behavioural copies", dut.u_strip3.done_pulses, FRAMES);
 
     axi_read(8'h04, value);
     if (value !== 32'h2)
