@@ -41,4 +41,12 @@ run                                              commit     level      stage rea
 :doc:`r14 <r14_top_grid_and_test_hold>`          eaf2581    top        detailed route      16.9      0         10.0 FF    0         0      3,812
 :doc:`r15 <r14_top_grid_and_test_hold>`          d543cb2    top        detailed route      24.1      0         5.2 FF     0         0      3,730
 :doc:`r16 <r14_top_grid_and_test_hold>`          6169fe0    top        routed ECO          18.8      0         6.4 FF     0         0      3,770
+:doc:`r17 <r17_top_status_trunks>`               7538815    top        routed ECO          -7.5      -7.5      -4.6 FF    0         0      3,980
+:doc:`r17 <r17_top_status_trunks>`               5b38a0e    top        routed ECO          12.3      0         6.0 FF     0         0      3,980
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
+
+Measurements that changed no layout are recorded apart:
+:doc:`m01 <m01_scan_hold_cells>` measured at the partition's clock-tree
+stage what chains stitched in clock-tree leaf order, or delay cells in place
+of hold buffers, would save (half the hold buffers for the first); neither
+was adopted.
