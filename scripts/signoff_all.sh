@@ -144,9 +144,11 @@ fi
 run_step ofe_strip-func signoff run signoff/ofe_strip.toml --out $out/ofe_strip-func &
 run_step ofe_strip-shift signoff run signoff/ofe_strip.toml -D ir=shift --out $out/ofe_strip-shift &
 wait_both
-run_step ofe_top-func signoff run signoff/ofe_top.toml --out $out/ofe_top-func &
-run_step ofe_top-shift signoff run signoff/ofe_top.toml -D ir=shift --out $out/ofe_top-shift &
-wait_both
+# The top's two variants run one after the other: a whole run of the top
+# holds about 20 GB, and two side by side ran out of the machine's 47 GB
+# (r17, the shift variant was killed).
+run_step ofe_top-func signoff run signoff/ofe_top.toml --out $out/ofe_top-func
+run_step ofe_top-shift signoff run signoff/ofe_top.toml -D ir=shift --out $out/ofe_top-shift
 
 # the project's own checks
 for target in xreset scan-flush flat-timing clock-targets; do
