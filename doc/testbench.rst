@@ -15,7 +15,8 @@ Running
 The bench is built once by Verilator and run from the project root, once for
 each run below::
 
-    verilator --binary --timing --top ofe_tb -Mdir build/bench \
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
+        --output-split-cfuncs 1000 -j 4 --top ofe_tb -Mdir build/bench \
         rtl/*.v tb/models/fakeram_256x128.v \
         $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
         $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -24,7 +25,10 @@ each run below::
     build/bench/Vofe_tb +test=workload +period_ns=0.943
 
 The kit files supply the models of the clock-gate cell and of the inverter
-and AO22 cells in the clock multiplexers. The bench also runs
+and AO22 cells in the clock multiplexers. The RTL files carry no timescale
+of their own, so ``--timescale`` gives them the bench's and ``-Wno-fatal``
+lets the warning about the mix pass. The split keeps the compiler's largest
+file small enough to build in about five minutes. The bench also runs
 unchanged in the four-state simulator (see ``tools/README.rst``).
 
 ================  ==========================================================
@@ -57,7 +61,11 @@ run                 cases            checks
                                      write during the first frame applies to the
                                      second only; BUSY, FRAME_DONE as W1C,
                                      IRQ_ENABLE, ``irq``, FRAME_COUNT and
-                                     FRAME_CYCLES
+                                     FRAME_CYCLES; COPY_DONE kept by the
+                                     FRAME_DONE clear and without ``irq``,
+                                     cleared only under ``wstrb[1]``, bit 9
+                                     alone; writes to COPY_BUSY and the
+                                     STALL_CYCLES registers ignored
 ``core_reset``      smallest         a core reset in mid-frame, with the tests
                                      listed under resets; then a core reset
                                      while only the prior stream's ``tuser`` beat
@@ -80,7 +88,9 @@ run                 cases            checks
                                      the first frame and the pixel stream in the
                                      second, ``m_post_tready`` low in 25% of the
                                      cycles and for six spells of 301 to 600
-                                     cycles
+                                     cycles; the pixel stream held back for
+                                     3,000 cycles in mid-row of stream row
+                                     6 + H/2 of the first frame
 ==================  ===============  ===========================================
 
 The smallest case is the one with the fewest rows. The shadow test takes as
@@ -150,6 +160,47 @@ The case files are checked as they load. The number of beats must match
 ``cfg.hex``, and the ``tuser`` and ``tlast`` bits must follow the stream format,
 or the run fails.
 
+Copy status
+~~~~~~~~~~~
+
+While a run waits for frames or posterior beats, the bench reads COPY_STATUS
+back to back, about every eight ``clk`` cycles. Every read of COPY_STATUS, in
+these waits or elsewhere, is judged against the reads before it. A read
+accepted during a core reset, or within 8 cycles after it, is judged by the
+run instead, and the rules start again after it.
+
+* Bits 7:4 and 31:12 read zero.
+* A COPY_BUSY bit that rises between two reads must read one more than 240
+  cycles after the frame could first have started: the later of the edges
+  that took the frame's two ``tuser`` beats, the previous frame's last
+  posterior beat and the end of the core reset.
+* A COPY_BUSY bit that has fallen does not rise again within the same frame.
+* After a read that shows a copy busy and not done, no read shows it neither
+  busy nor done.
+* At the first read that shows a copy's COPY_DONE bit, its COPY_BUSY bit reads
+  zero, unless the copy's next frame may have reached it by then.
+* The STALL_CYCLES counts never go down between core resets.
+
+After each frame's last posterior beat the bench reads COPY_STATUS until
+COPY_DONE reads 0xF, for at most 400 reads, and COPY_BUSY must then read zero.
+It reads the four STALL_CYCLES counts before the next frame can reach a copy,
+and each must have grown by no more than the FRAME_CYCLES of the frame. A
+write of 0xF00 with ``wstrb`` 0001 must leave COPY_DONE at 0xF, and a write of
+the run's clear mask with ``wstrb`` 0010 must clear exactly those bits. The
+log gives, for every frame, the cycle of each copy's first COPY_DONE read
+from the frame's last posterior beat. COPY_DONE and FRAME_DONE are not
+ordered, so neither is checked against the other.
+
+At the end of every run each STALL_CYCLES count must still read its value from
+after the last frame, and COPY_BUSY must read zero. After the first reset of
+every run, and after each core reset, COPY_BUSY and the four counts read zero.
+
+In the ``backpressure`` run the pixel stream is held back for 3,000 cycles in
+the middle of stream row 6 + H/2 of the first frame, and each count must grow
+by at least the held cycles between its two reads less 1,040: a copy can
+issue the 512 columns of the window row it is reading, 512 of the row it
+holds, and 16 more for the counter's latency.
+
 Resets
 ------
 
@@ -162,26 +213,33 @@ reset                     checks
 ========================  ================================================
 core reset                ``s_pix_tready``, ``s_prior_tready`` and
                           ``m_post_tvalid`` low until 256 cycles after
-                          ``rst_n`` rises; FRAME_COUNT read as 0 in the
-                          first cycle after the reset; FRAME_CYCLES and BUSY
-                          cleared; CONTROL, the five shadowed registers and
-                          FRAME_DONE kept; the rest of the cut frame dropped
-                          and the next frame bit-exact
+                          ``rst_n`` rises; COPY_STATUS read in the first
+                          cycle after the first reset and FRAME_COUNT in the
+                          first cycle after the second; FRAME_COUNT,
+                          FRAME_CYCLES, BUSY, COPY_BUSY and every
+                          STALL_CYCLES count cleared; CONTROL, the five
+                          shadowed registers, FRAME_DONE and COPY_DONE kept
+                          (0x5 at the second reset); the rest of the cut
+                          frame dropped and the next frame bit-exact
 register reset            ``awready``, ``wready``, ``arready``, ``bvalid``
                           and ``rvalid`` low until two cycles after
-                          ``axil_rst_n`` rises; CONTROL read as 0 in the
-                          first cycle after the reset; every register at its
-                          reset value and ``irq`` low; the frame in flight
-                          bit-exact; FRAME_COUNT not cleared; no frame
-                          started in the next 2,000 cycles; the waiting
-                          frame bit-exact once the registers are written
-                          again
+                          ``axil_rst_n`` rises; COPY_STATUS read in the
+                          first cycle after the reset as 0x00F, with
+                          COPY_DONE cleared from 0xF and COPY_BUSY as before
+                          the reset; no STALL_CYCLES count lower than before
+                          it; every register at its reset value and ``irq``
+                          low; the frame in flight bit-exact, and every copy
+                          then sets its COPY_DONE bit; FRAME_COUNT not
+                          cleared; no frame started in the next 2,000
+                          cycles; the waiting frame bit-exact once the
+                          registers are written again
 ========================  ================================================
 
 The core reset of the ``exchange`` run is one cycle long. It cuts the frame
 while entries and credits cross the links, and the strong_edge frame after it
 has zero motion everywhere, so an exchange entry kept across the reset would
-win its slot and change the posterior. Before the block stretched every core
+win its slot and change the posterior. COPY_BUSY and the counts must read
+zero after it as after a long reset. Before the block stretched every core
 reset to four cycles, this run failed from about 1,480 prior beats on.
 
 The first core reset comes once the first posterior beats of a frame have
@@ -235,17 +293,44 @@ The bench takes these readings where the specification leaves a choice.
   one-cycle pulse at ``rst_n`` is a full reset.
 * The timing of FRAME_DONE against a W1C write in the same cycle, and the
   exact edge of the frame start against a shadow write, are not checked,
-  because the bench cannot see the frame start cycle.
+  because the bench cannot see the frame start cycle. The same holds for a
+  copy's done event against a COPY_DONE clear, which ``tb_regs`` checks.
+* COPY_BUSY reads one "until the read at which" COPY_DONE first reads one, so
+  it reads zero at that read.
+* At the register reset of ``axil_reset`` every copy is in flight and none
+  is done: block row 1 of the frame is being sent, so every copy has sent
+  words of block row 0, and a copy's last word may enter the merge only once
+  block row H/2 - 2 has been sent. So COPY_STATUS must read 0xF0F before the
+  reset and 0x00F after it.
+* A copy holds at most one window row of its own besides the row it reads,
+  which bounds the columns it can issue while the pixel stream is held back.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic for
-each level and runs every bench run on each. The partition's mutants all sit
-in copy 0. The control draws pass at both levels. The general draw catches
-26 of 30 at the top and 25 of 30 in the partition, against 26 needed, and
-every survivor left in the partition's draw is shown below to be out of reach
-of a test that checks only what the specification states.
+each level and runs every bench run on each. A partition mutant is made in
+the module, so it acts in all four copies, which sign-off tests as
+``dut.u_strip0`` to ``dut.u_strip3``. The figures below are from the runs of
+2026-12-22 in ``build/h32/strip-mut`` and ``build/h32/top-mut``, on the RTL of
+commit 8818ff9 with the copy status registers.
+
+=========  ==================  ==================
+level      general draw        control draw
+=========  ==================  ==================
+partition  26 of 30 caught     17 of 20 caught
+top        26 of 30 caught     16 of 20 caught
+=========  ==================  ==================
+
+The bars are 26 of 30 and 14 of 20. Every survivor left in the partition's
+general draw is shown below to be out of reach of a test that checks only
+what the specification states.
+
+``ofe_reduce.v:163``, ``in_last`` held at 0 in the frame-done pulse, survived
+until the copy status registers, because it reaches only the partition's busy
+and frame-done flags. It is now caught in every run: no copy ever sets its
+COPY_DONE bit, so the wait for COPY_DONE to read 0xF after the first frame
+fails, and COPY_BUSY still reads 0xF at the end of the run.
 
 Two cases serve the mutants in particular. The stripes case has vertical
 stripes three pixels wide, moved one pixel right under strong noise, and
@@ -329,37 +414,37 @@ the ports; the top's mutant of that kind is caught so.
        distributor's ping-pong let it lead by about 51 in every case tried
    * - partition
      - ``ofe_sf_pack.v:18``, underflow test of Sxy * Sxy
-     - nonzero integer sums are at least 1 in magnitude, so the product's
-       exponent is at least 63, and a zero Sxy gives zero through the zero
-       flag either way
+     - no run reaches it. Nonzero integer sums are at least 1 in magnitude,
+       so the product's exponent is at least 63, and a zero Sxy gives zero
+       through the zero flag either way
    * - partition
      - ``ofe_sf_add.v:63``, hidden bit of the smaller operand in p + r
-     - the bit differs only when the smaller operand is zero. That is never
-       ``p``, which is at least var(0) = 2^-16. It is ``r`` when the
-       measurement noise register is zero, but then the exponent distance is
-       at least 47, the forced bit is shifted out of the 15-bit aligned
-       value, and the sticky bit comes from the unchanged operand
+     - no run reaches it. The bit differs only when the smaller operand is
+       zero. That is never ``p``, which is at least var(0) = 2^-16. It is
+       ``r`` when the measurement noise register is zero, which no case sets
+       for a frame, and even then the exponent distance is at least 47, the
+       forced bit is shifted out of the 15-bit aligned value, and the sticky
+       bit comes from the unchanged operand
    * - partition
-     - ``ofe_xlink.v:61``, send-count reset of copy 0's right link
-     - a reset of three cycles or more empties the send buffer without that
-       reset, because the credits are reset at once and the count drains one
-       entry a cycle, and every core reset inside the block lasts four cycles
+     - ``ofe_xlink.v:61``, send-count reset of the right links
+     - every core reset reaches it: the first reset of each run, the two of
+       ``core_reset`` and the one-cycle reset of ``exchange``, which comes
+       while entries cross the links. None shows at the ports, because the
+       credits are reset at once and the count drains one entry a cycle, so
+       a reset of three cycles or more empties the send buffer without the
+       count's own reset, and every core reset inside the block lasts four
+       cycles
    * - partition
-     - ``ofe_reduce.v:163``, ``in_last`` of the frame-done pulse
-     - reaches only the partition's busy and frame-done flags, which drive
-       ``stat_busy`` and ``stat_frame_done``. The partition's port table
-       specifies both outputs, but the top connects neither, and the bench
-       sees the design only at the top's ports, as sign-off requires of it
-   * - partition
-     - ``ofe_ring_bank.v:203``, ``s3_row`` bit 4 of copy 0's odd-row bank
-     - the row of stages 3 and 4 and of the written stage serves only the
-       pending flag of the period gate, so a write to a row whose bit 4 is
-       clear goes unseen there from stage 3 on. The gate can then open the row
-       at the earliest in the cycle after the write's stage 4, its first warp
-       read reaches the memory one cycle after the write, and the data read
-       are the same, while a false match only holds the gate until the write
-       has landed. So only timing can move, and the workload's figures do not
-       change under it
+     - ``ofe_ring_bank.v:203``, ``s3_row`` bit 4 of the odd-row bank
+     - every frame reaches it, since every frame writes odd rows whose bit 4
+       is clear. The row of stages 3 and 4 and of the written stage serves
+       only the pending flag of the period gate, so such a write goes unseen
+       there from stage 3 on. The gate can then open the row at the earliest
+       in the cycle after the write's stage 4, its first warp read reaches the
+       memory one cycle after the write, and the data read are the same,
+       while a false match only holds the gate until the write has landed. So
+       only timing can move, and under it the workload run gave the same
+       figures (75,679 cycles, 3.631 pixels per cycle)
 
 The two mutants of ``ofe_ring_bank.v:203`` could only be caught by timing. The
 specification fixes no latency and no stall pattern at the ports; the one

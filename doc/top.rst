@@ -261,5 +261,7 @@ bench                 checks
                       ``irq``, relay latency and order, outer links, scan hops, clock muxes,
                       stat outputs of the behavioural copy timed as in ``ofe_reduce``,
                       copy 3 held back at the frame end, COPY_STATUS and STALL_CYCLES
-                      against STATUS, the stall counters' saturation at a reduced width
+                      against STATUS
+``tb_copy_status``    ``ofe_copy_status`` at a counter width of 4 against a model: pin
+                      registers, the held done event, the busy bit, saturation and reset
 ====================  ===================================================================
