@@ -16,7 +16,7 @@ FLAT_JOBS ?= 2
 TOP_DEF_PLACED ?=
 STRIP_LEF ?= $(STRIP_VIEWS)/ofe_strip.lef
 
-flat_env = SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" \
+flat_env = SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" FLAT_DIR=$(FLAT_DIR) \
 	TOP_NETLIST=$(FLAT_DIR)/ofe_top.v STRIP_NETLIST=$(FLAT_DIR)/ofe_strip.v STRIP_SPEF=$(STRIP_SPEF) \
 	$(if $(TOP_DEF_PLACED),TOP_SPEF=$(FLAT_DIR)/ofe_top.spef TOP_WIRES=estimated,TOP_SPEF=$(TOP_SPEF) TOP_WIRES=extracted)
 
@@ -53,18 +53,22 @@ flat-timing:
 		sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$0_$$1.log 2>&1' || true
 	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 		log=$(FLAT_DIR)/$${mode}_$${corner}.log; \
-		grep -h '^flat: the top\|^setup\|^hold\|^  \|^hop\|^FAIL\|^PASS' $$log 2>/dev/null | grep -v '^hop ' ; \
+		grep -h '^flat: the top\|^flat: FLAT_\|^flat: .* clock gate\|^reference\|^setup\|^hold\|^  setup\|^  hold\|^hops\|^FAIL\|^PASS' $$log 2>/dev/null; \
 		grep -q "^PASS $$mode $$corner" $$log 2>/dev/null || status=1; \
 		grep -q "^flat: timed $$mode $$corner" $$log 2>/dev/null || { echo "FAIL $$mode $$corner was not timed ($$log)"; status=1; }; \
 	done; done; exit $$status
 
-# clock figures of the partition alone and of the flat top
+# clock figures of the partition alone and of the flat top, with the shift
+# phases at the copies' clock pins; a session that ends without its verdict
+# fails
 CLOCK_LEVELS ?= ofe_strip ofe_top
+CLOCK_MODES ?= func shift
 clock-targets:
 	$(flat_inputs)
-	@status=0; for level in $(CLOCK_LEVELS); do for mode in func shift; do \
+	@status=0; for level in $(CLOCK_LEVELS); do for mode in $(CLOCK_MODES); do \
 		log=$(FLAT_DIR)/clocks_$${level}_$$mode.log; \
 		$(flat_env) LEVEL=$$level MODE=$$mode CORNER=SS \
 		sta -no_init -exit scripts/clock_targets.tcl > $$log 2>&1 || status=1; \
 		grep -h '^clocks: the top\|^NOTE\|^PASS\|^FAIL' $$log; \
+		grep -q "^PASS $$level $$mode SS: \|^FAIL $$level $$mode SS" $$log || { echo "FAIL $$level $$mode SS was not measured ($$log)"; status=1; }; \
 	done; done; exit $$status
