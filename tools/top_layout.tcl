@@ -33,3 +33,14 @@ proc register_clocks_behind {from} {
     set ends [get_fanout -from $from -endpoints_only]
     return [get_pins -of_objects [get_cells -of_objects $ends] -filter "name == CLK"]
 }
+
+# Routed repair of setup by cell sizing alone, without hold repair or design
+# rule repair: no buffer is added or removed, no gate cloned and no pin
+# swapped, so the hold buffers stay and only the sized cells' nets and their
+# neighbours are routed again.
+proc repair_routed_setup_sizing {setup_margin drc_report} {
+    repair_routed_timing -setup_margin $setup_margin -skip_hold -skip_design -skip_layers \
+        -repair_args [list -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap] \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+        -route_args [list -output_drc $drc_report]
+}
