@@ -1,5 +1,5 @@
 # clock tree, routing and layout of the top
-.PHONY: cts-top testhold-top grt-top route-top eco-top final-top timing-top
+.PHONY: cts-top testhold-top grt-top route-top eco-top testsetup-top final-top timing-top
 
 TOP_ROUTE_INPUTS := $(FLOW_SCRIPTS) $(TOP_TOOL_SCRIPTS) flow/ofe_top/setup.tcl $(wildcard constraints/ofe_top.*) \
 	$(EXTRA_LEFS_ofe_top) $(EXTRA_LIBS_ofe_top) $(STRIP_VIEWS)/ofe_strip_FF.lib
@@ -37,18 +37,25 @@ $(TOP)/eco/inputs.sha: $(TOP)/route/route.odb FORCE
 $(TOP)/eco/eco.odb: $(TOP)/eco/inputs.sha
 	$(call run_stage,ofe_top,eco,eco,$(TOP)/route/route.odb)
 
+# setup in the capture mode on routed wires, repaired by sizing alone
+$(TOP)/testsetup/inputs.sha: $(TOP)/eco/eco.odb FORCE
+	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/testsetup.tcl,$(TOP_ROUTE_CONTENT))
+$(TOP)/testsetup/testsetup.odb: $(TOP)/testsetup/inputs.sha
+	$(call run_stage,ofe_top,testsetup,testsetup,$(TOP)/eco/eco.odb)
+
 # The final stage merges each copy's layout into the top's GDS.
-$(TOP)/final/inputs.sha: $(TOP)/eco/eco.odb $(STRIP_GDS) FORCE
+$(TOP)/final/inputs.sha: $(TOP)/testsetup/testsetup.odb $(STRIP_GDS) FORCE
 	$(call refresh_hash,$(filter-out FORCE,$^) $(TOP_ROUTE_INPUTS) flow/ofe_top/final.tcl,$(TOP_ROUTE_CONTENT) $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds))
 $(TOP)/final/ofe_top.odb: export BLOCK_GDS := $(STRIP_GDS)
 $(TOP)/final/ofe_top.odb: $(TOP)/final/inputs.sha
-	$(call run_stage,ofe_top,final,final,$(TOP)/eco/eco.odb,$(TOP_FAST_LIBS))
+	$(call run_stage,ofe_top,final,final,$(TOP)/testsetup/testsetup.odb,$(TOP_FAST_LIBS))
 
 cts-top: $(TOP)/cts/cts.odb
 testhold-top: $(TOP)/testhold/testhold.odb
 grt-top: $(TOP)/grt/grt.odb
 route-top: $(TOP)/route/route.odb
 eco-top: $(TOP)/eco/eco.odb
+testsetup-top: $(TOP)/testsetup/testsetup.odb
 final-top: $(TOP)/final/ofe_top.odb
 
 # the final layout's timing at each corner, one corner a session

@@ -12,6 +12,13 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) eq "testhold"} {
     set ::clock_tree_built 1
 }
 
+# Setup in the capture mode is checked and repaired on routed wires in a
+# stage of its own after the ECO (testsetup.tcl).
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "testsetup"} {
+    set sdc constraints/ofe_top.capture.sdc
+    set ::clock_tree_built 1
+}
+
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M5-M7
