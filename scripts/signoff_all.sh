@@ -3,14 +3,20 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 out=build/signoff
-record=${SIGNOFF_RECORD:-$out}
-summary=$record/summary.txt
-logs=$record/logs
+folder=${SIGNOFF_FOLDER:-$out}
+summary=$folder/summary.txt
+logs=$folder/logs
 pending=${SIGNOFF_PENDING:-signoff/pending}
 signoff_steps="ofe_strip-func ofe_strip-shift ofe_top-func ofe_top-shift"
 script_steps="xreset scan-flush flat-timing clock-targets check-targets"
 run=
 jobs=${SIGNOFF_JOBS:-7}
+# Sign-off's record check compares each run's main figures with
+# runs/signoff.csv. SIGNOFF_RECORD=1 has every run write its figures there
+# first, for a run whose figures are to be committed as the project's
+# record, such as a release run on new layouts; the file is committed after
+# the run, and a later run without it is then compared against them.
+record=${SIGNOFF_RECORD:+--record}
 
 # one line a step: step, start, end, seconds, verdict, exit status
 run_step() {
@@ -51,11 +57,12 @@ wait_both() {
 # The final stage writes LEVEL.def with its fillers in, while check-targets
 # reads STAGE/STAGE.def and counts fillers into the partition's utilization.
 # Each level is checked on its last database without fillers instead: the
-# partition's routed DEF and the top's after the ECO.
+# partition's routed DEF and the top's after the ECO and the capture-mode
+# setup stage.
 check_final_targets() {
     local status=0
     $run make --no-print-directory check-targets CHECK_LEVELS=ofe_strip CHECK_STAGE=route || status=1
-    $run make --no-print-directory check-targets CHECK_LEVELS=ofe_top CHECK_STAGE=eco || status=1
+    $run make --no-print-directory check-targets CHECK_LEVELS=ofe_top CHECK_STAGE=testsetup || status=1
     return $status
 }
 
@@ -154,16 +161,16 @@ own_checks() {
 own_checks &
 # Each run gets a fixed share of the cores, so that two side by side
 # neither oversubscribe the machine nor change with its size.
-run_step ofe_strip-func signoff run -j $jobs signoff/ofe_strip.toml --out $out/ofe_strip-func &
-run_step ofe_strip-shift signoff run -j $jobs signoff/ofe_strip.toml -D ir=shift --out $out/ofe_strip-shift &
+run_step ofe_strip-func signoff run -j $jobs $record signoff/ofe_strip.toml --out $out/ofe_strip-func &
+run_step ofe_strip-shift signoff run -j $jobs $record signoff/ofe_strip.toml -D ir=shift --out $out/ofe_strip-shift &
 wait_both
 # The top's two variants run side by side as well, each on its share of
 # the cores: one after the other they take about six hours, longer than a
 # working session. A whole top run at the default share held about 20 GB,
 # and two such runs beside other jobs ran out of the machine's 47 GB (r17);
 # a run on fewer cores holds less.
-run_step ofe_top-func signoff run -j $jobs signoff/ofe_top.toml --out $out/ofe_top-func &
-run_step ofe_top-shift signoff run -j $jobs signoff/ofe_top.toml -D ir=shift --out $out/ofe_top-shift &
+run_step ofe_top-func signoff run -j $jobs $record signoff/ofe_top.toml --out $out/ofe_top-func &
+run_step ofe_top-shift signoff run -j $jobs $record signoff/ofe_top.toml -D ir=shift --out $out/ofe_top-shift &
 wait_both
 
 if [ -n "$run" ]; then
