@@ -132,7 +132,7 @@ are those of the partition under ``u_strip<k>/``.
 .. include:: scan_chains.rst.inc
 
 A top chain that crosses between ``axil_clk`` and ``clk`` flops has a
-lockup latch at the crossing. In layout r17 chains 0 and 1 cross, each from
+lockup latch at the crossing. In layout r18 chains 0 and 1 cross, each from
 its last ``axil_clk`` flop to its first ``clk`` flop.
 
 Chain file
@@ -183,8 +183,8 @@ set in ``scripts/scan.mk`` together with the start of its SHA-256, and the
 write step fails on any other netlist.
 
 Both checks pass on the partition of layout r12 (commit e27be40) and the top
-of layout r17 (commit 5b38a0e), with no mismatch in at least 2,648 checked
-bits on each chain.
+of layout r18 (commit 5f870d2), with no mismatch in at least 2,648 checked
+bits on each chain (scan flush of the release run of ``make signoff``).
 
 Not covered:
 
