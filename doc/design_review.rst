@@ -111,3 +111,142 @@ A second reading of the plan against the requirements gave four more cases.
      - The throughput figure over interior rows leaves out about 2% of frame overhead that recurs in every frame
      - The figure combines the measured row time and the measured frame overhead for 1080-row frames back to back
      - workload run (``FIGURE pixels_per_cycle``)
+
+Review of the first full pass
+-----------------------------
+
+The routed layouts of both levels, their sign-off reports and the project's
+own scripts were read after the first full pass (partition layout r12, top
+layout r16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - medium
+     - The copies' ``post_sof``, ``post_eol`` and ``stat_`` outputs drive nothing at the top, so the register port cannot show which copy is busy or stalling, and the logic behind them serves no function
+     - COPY_STATUS and four STALL_CYCLES registers at the top take the ``stat_`` outputs; ``post_sof`` and ``post_eol`` stay open for the reason given in :doc:`top` (Copy status and open copy ports). The register change was reviewed before its RTL (C1 to C11)
+     - ``tb_regs``, ``tb_top``, ``tb_copy_status``; top-level bench checks of the new fields
+   * - F2
+     - medium
+     - The partition's mutant bar was missed (25 of 30, 26 needed); ``ofe_reduce.v:163`` showed only at the open ``stat_`` outputs
+     - Directed checks at the register port; each survivor's reach is stated in :doc:`testbench` (Mutants)
+     - sign-off ``mutants`` of the partition
+   * - F3
+     - high
+     - The top was never signed off in one run: drc ran apart, so every top run ended PARTIAL
+     - ``make signoff`` runs each of the four configurations whole, drc included, with ``patience`` raised
+     - the release run of ``make signoff``
+   * - F4
+     - medium
+     - Flat timing took the port reference from the mean arrival of every register, the copies' 72,000 among them, while the top's constraints take the top's own registers; setup at SS read 4.2 ps short on 23 prior-stream input registers
+     - The flat session takes the reference that the top's constraints define, and fails when the reference pin lies inside a copy
+     - ``make flat-timing``
+   * - F5
+     - medium
+     - ``scan_clk3`` crosses the die, so copy 3's registers were clocked 953 ps after its phase and the head hop's hold window was 970 ps instead of 1,250 ps
+     - The shift clock trunks are built to one insertion delay at the copies' clock pins, within the tolerance derived in :doc:`plan` (Test)
+     - ``make clock-targets``; flat shift timing at the heads and tails
+   * - F6
+     - medium
+     - The top held by 1.15 ps at FF in shift and capture on ``axil_rst_n``'s first synchronizer stage, and flat timing by 0.3 ps from ``rst_n``, while the partition keeps 10 ps for flat timing's 4 to 6 ps
+     - The reset pins' first registers get 25 ps more hold margin at SS in the test-mode hold stage, and registers behind the copies' outputs 15 ps more on routed wires
+     - sign-off ``slack`` of the top at FF in every mode; ``make flat-timing``
+   * - F7
+     - medium
+     - ``make signoff`` stopped at the top's placement
+     - It rebuilds both levels to GDS, the ECO stage included, runs the four configurations and the project's scripts, and fails on any miss that the pending list does not name
+     - the release run of ``make signoff``
+   * - F8
+     - low
+     - The hop table of :doc:`flat_timing` showed an older run's figures
+     - Every figure there names its run
+     - :doc:`flat_timing`
+   * - F9
+     - high
+     - Sixteen scan hops across the boundary, on registers behind clock gates, were timed nowhere in shift
+     - The flat session keeps the gates' test enable free in shift, times all 56 head and tail hops at SS and FF, and fails on a hop without a timed path
+     - ``make flat-timing``
+   * - F10
+     - medium
+     - Found by the first run of ``make signoff`` (commit 111da70): flat timing of r17 missed setup by 3.1 ps at SS in capture from ``rst_n`` to ``u_reset.core_root``, through a hold buffer that the test-mode hold stage had put on the reset path for F6. That stage times the shift constraints, where the path has 2.4 ns of setup slack, and nothing in the flow timed setup in capture. Sign-off's own extraction read the path at +7.6 ps
+     - A stage after the ECO (``flow/ofe_top/testsetup.tcl``) times setup in capture on routed wires at SS and sizes cells, without adding or removing any, where a path lies under 10 ps; on r18 it sized that buffer down and the path gained 14 ps
+     - ``make flat-timing`` in capture at SS and FF; sign-off ``slack`` of the top in capture
+
+Review of the copy status registers
+-----------------------------------
+
+The register change of F1 was read before its RTL by a reader who had not
+written it, against the partition's status flops, the merge and the frame
+controller. Each case changed the text of :doc:`interface` or :doc:`top`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - The draft said that FRAME_DONE comes after every COPY_DONE bit. A copy's done pulse waits for the frame's last column, 16 columns after its last word, so when copy 3 finishes last its bit is set four register edges after FRAME_DONE
+     - COPY_DONE and FRAME_DONE are not ordered; software waits for COPY_DONE = 0xF; COPY_DONE does not drive ``irq``; the ``stat_frame_done`` port row says when the pulse comes
+     - ``tb_top`` (copy 3 held back at the frame end); top-level bench
+   * - C2
+     - medium
+     - COPY_BUSY read from its pin register falls one read before COPY_DONE can be read, so one read shows a copy neither busy nor done
+     - COPY_BUSY is the pin register or the stretched done event
+     - ``tb_top``; top-level bench
+   * - C3
+     - medium
+     - "Mid-frame COPY_BUSY reads 0xF" names nothing a bench can see: each bit rises more than 240 cycles after BUSY, and the bits rise and fall apart
+     - The text gives when each bit rises and what it reads between frames
+     - top-level bench
+   * - C4
+     - medium
+     - A register reset alone mid-frame leaves COPY_BUSY and the counts non-zero against the reset column; events during a reset are lost; a core reset reaches the copies two cycles after the top
+     - The reset column gives the values after both resets, and each reset's text says what it clears and what it loses
+     - ``tb_regs``; top-level bench
+   * - C5
+     - medium
+     - The W1C collision named no clock, and the byte strobe for clearing COPY_DONE was not given
+     - Clearing needs ``wstrb[1]``; an event seen at the accepting edge keeps the bit
+     - ``tb_regs``
+   * - C6
+     - medium
+     - The port table and the register text defined a stall differently, and counting "while no frame is in flight" disagreed with BUSY
+     - A stall is a cycle of stream row 6 or later in which the copy could not issue a column; the count changes only while the copy's busy bit is set
+     - ``tb_top``; top-level bench
+   * - C7
+     - low
+     - Saturation at 0xFFFFFFFF takes 4 s and cannot be reached in simulation; FRAME_COUNT's wrap was not stated
+     - The count holds until the next core reset; FRAME_COUNT and FRAME_CYCLES wrap; the counter width is a parameter
+     - ``tb_copy_status`` at a width of 4
+   * - C8
+     - low
+     - The list of what the register clock reads directly did not name the new fields, and the four counts are no snapshot
+     - Both stated in :doc:`top` and :doc:`interface`
+     - sign-off ``slack`` (no exception on the new paths)
+   * - C9
+     - low
+     - The reason for leaving ``post_sof`` and ``post_eol`` open misdescribed ``post_eol`` and ignored scan shifting
+     - Reworded in :doc:`top`
+     - none needed (text)
+   * - C10
+     - medium
+     - No test was named for the new fields, and a behavioural copy that pulses done on the hand-over would hide C1
+     - The unit test table names the new checks; the behavioural copy times its status as the partition does
+     - ``tests/units/top``
+   * - C11
+     - low
+     - An inline literal after a word rendered with its backquotes; ID did not say whether the map changed
+     - Markup fixed; ID unchanged, since the copy status registers are part of the first released map
+     - document build

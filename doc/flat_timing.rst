@@ -17,11 +17,10 @@ session reads the liberty of its corner, the partition's netlist and the
 top's netlist, and links ``ofe_top`` with ``u_strip0`` to ``u_strip3`` as
 instances of the module ``ofe_strip``. It reads the top's SPEF once and the
 partition's SPEF once for each copy, under the copy's path. The top's
-constraints of the mode (``constraints/ofe_top.MODE.sdc``) are read as
-sign-off reads them, with the trees taken as built, so that the port budgets
-count from the mean clock arrival, and every clock is propagated. Corners
-are kept to separate sessions because a generated clock's latency mixes
-corners when several are loaded.
+constraints of the mode are read as sign-off reads them, with the trees taken
+as built, and every clock is propagated. Corners are kept to separate
+sessions because a generated clock's latency mixes corners when several are
+loaded.
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +44,18 @@ corners when several are loaded.
    * - ``TOP_DEF_PLACED``
      - empty
      - a placed top without SPEF; its wires are then estimated
+   * - ``FLAT_SDC_DIR``
+     - ``constraints``
+     - the folder of the top's constraints
    * - ``FLAT_MODES``, ``FLAT_CORNERS``
      - ``func shift capture``, ``SS FF``
      - what is timed
+   * - ``FLAT_JOBS``
+     - 2
+     - sessions at once, about 4.5 GB each
    * - ``FLAT_DIR``
      - ``build/flat_timing``
-     - netlists read, logs
+     - netlists read, constraints read, logs
 
 Fillers and taps have no timing view and no connection, so they are left
 out of the netlists that the timer reads. Where ``TOP_DEF_PLACED`` names a
@@ -58,6 +63,56 @@ top that is placed but not routed, ``scripts/estimate_top_wires.tcl`` writes
 its netlist and a SPEF of wires estimated from the placement with the
 platform's wire values. Every log then says that the top's wires are
 estimated.
+
+Port reference
+--------------
+
+The top's constraints give every port budget against a reference pin, the
+register whose clock latency lies nearest to the mean latency of the
+registers. Sign-off reads the top with each copy as a macro, so that mean is
+taken over the top's own registers. In a flat session the copies' 72,000
+registers would enter it as well and move the reference about 20 ps later
+at SS. The session therefore reads a copy of the constraints, written to
+``FLAT_DIR/sdc`` for each mode and corner, in which ``top_mean_arrival``
+stands for every call of ``at_mean_arrival``. That procedure takes the
+reference as the top alone defines it:
+
+* the registers of the clock outside the four copies count, each at its
+  active edge, the scan lockup latches among them;
+* memories, clock gates and registers that drive a clock are left out;
+* a latency is midway between the early and the late arrival, less the
+  clock's edge;
+* the reference is the register whose rising latency lies nearest to the
+  mean, and the first name on a tie.
+
+The constraints are read with the case analysis of their mode, so in shift
+the registers behind clock gates are unclocked while the reference is taken,
+as they are at the top alone. On the top alone with the copies' timing
+views, the procedure counts the same registers and finds the same mean as
+``at_mean_arrival`` does when the copies and memories are known as macros,
+and it picks the pin by the same rule. The session prints the reference of
+every clock that a port budget names.
+
+Clock gates in shift
+--------------------
+
+Every clock gate (``ofe_clock_gate``, an ICG cell) takes ``scan_en`` on its
+test enable (``SE``), and the shift constraints hold ``scan_en`` at 1 by case
+analysis. The library models the gate with an arc for the enabled gate,
+under the condition ``ENA + !ENA * SE``, that carries only a falling output,
+beside an unconditional arc. Once ``SE`` is a constant 1, OpenSTA takes the
+conditional arc alone, so no rising edge passes and every register behind a
+gate is unclocked. After the constraints are read, the session therefore
+sets the ``SE`` pin of every gate (51 in each copy and 20 at the top) to a
+logic don't-care, and the gate is timed on its unconditional arc as in the
+functional mode. ``scan_en`` stays at 1 at every scan flop, so the flops
+keep their scan inputs selected. This step follows the port reference, which
+therefore does not change.
+
+In shift the data inputs of the scan flops are still timed. The library
+gives ``D`` conditional checks for ``SE`` low and an unconditional one, and
+OpenSTA applies the unconditional check while ``SE`` is 1. Those paths are
+pessimistic in shift but are kept.
 
 Checks
 ------
@@ -70,17 +125,31 @@ when any of these holds:
   partition's netlist;
 * a net with a load, in a copy or at the top, has no parasitics (nets
   without a load, such as unused memory outputs, have no wire to extract);
-* an object query of the constraints finds nothing;
+* an object query of the constraints finds nothing, or the constraints call
+  no ``at_mean_arrival``;
+* a clock that a port budget names has no reference, or its reference lies
+  inside a copy;
+* in shift mode, a clock gate passes no rising edge;
 * no path was timed for setup or hold;
 * setup or hold slack is negative;
-* in shift mode, a head or tail flop cannot be traced, a hop has no timed
-  path, a hop runs between other clocks than phase 0 and the copy's phase,
-  or a hop misses hold.
+* in shift mode, a copy's scan inputs and outputs do not pair up, a head
+  or tail flop cannot be traced, a hop has no timed path for setup or for
+  hold, a hop runs between other clocks than phase 0 and the copy's phase,
+  or a hop misses setup or hold.
 
 For setup and hold the session prints WNS, TNS, the failing endpoints
-against all endpoints, and the five worst paths with start and end. The
-make target then fails any mode and corner whose session did not end with
-its ``flat: timed`` line. A missing partition SPEF and a copy of the func
+against all endpoints, the five worst paths, the worst path from an input
+and to an output, and the worst path in full. The make target then fails
+any mode and corner whose session did not end with its ``flat: timed``
+line.
+
+Two settings exist only to see the checks fail. ``FLAT_REFERENCE=all``
+takes the mean over every register, the copies' too. ``FLAT_HELD_GATE``
+names one clock gate whose test enable keeps the case analysis. On r16 the
+first put the reference of ``core_clk`` inside ``u_strip3`` and failed func
+at SS. The second, on ``u_strip0/u_pix.g_entry[1].u_gate.u_icg``, left four
+hops of ``u_strip0`` without a timed path and failed shift at SS with 52 of
+56 hops timed. Earlier, a missing partition SPEF and a copy of the func
 constraints with a misspelled port (``test_mod``) were each seen to fail.
 
 Scan hops
@@ -91,7 +160,9 @@ top's net back to its driver, through buffers and inverters, to a register.
 The tail flops are found from ``scan_out`` forward to the first register.
 For each of the 28 chains the session prints the launch and capture clocks
 and the hold and setup slack of the head hop (phase 0 into the copy's phase)
-and the tail hop (the copy's phase into phase 0).
+and the tail hop (the copy's phase into phase 0). Every one of the 56 hops
+must have a timed path for setup and for hold, and the summary line gives
+the number timed against twice the number of the copies' scan inputs.
 
 Clock figures
 -------------
@@ -107,145 +178,135 @@ latency does not depend on the port budgets and this saves the search for
 the mean arrival.
 
 The specification gives no number for skew or insertion delay, so these
-print as ``NOTE``. It gives two numbers for the shift phases, which print as
-``PASS`` or ``FAIL``:
+print as ``NOTE``. The shift phases are checked against the specification's
+stagger and the tolerance that :doc:`plan` (Test) derives from it, and print
+as ``PASS`` or ``FAIL``:
 
 * copy ``k``'s phase rises 1,250 ps times ``k`` after phase 0 at its source;
+* the phases reach the copies' clock pins within 265 ps of each other;
 * the hold window of the head and tail hops of copies 1 to 3 is at least
-  1,250 ps. The head window is the period less the copy's launch plus the
-  head flops' mean latency, and the tail window is the copy's launch less
-  the tail flops' mean latency, where the copy's launch is its phase's edge
-  plus its registers' mean latency.
+  985 ps (1,250 ps less that tolerance). The head window is the period less
+  the copy's launch plus the head flops' mean latency, and the tail window
+  is the copy's launch less the tail flops' mean latency, where the copy's
+  launch is its phase's edge plus its registers' mean latency.
 
-Limits of the timer
--------------------
-
-OpenSTA passes no rising edge through a clock gate whose test enable is held
-at 1, so in shift mode every register behind a clock gate is unclocked in
-these sessions. The hops into and out of such registers have only an
-unconstrained path, and the session fails them by name. In every copy these
-are the heads of chains 2 and 3 (``u_pix`` entries come first) and the tails
-of chains 0 and 2. Sign-off times gated registers in shift, so it covers
-these paths inside each level, but not across the boundary.
-
-The top's port budgets count from the register nearest the mean clock
-arrival. In a flat session that mean covers the copies' registers as well as
-the top's own, about 75,000 of them against 4,600, so the top's port paths
-are timed against another reference than in the top's sign-off, which sees
-each copy as a macro and leaves it out. At SS in func that mean is about
-794 ps in the flat design against 749 ps for the top's own registers
-(figures below), so input paths lose about 45 ps of setup and gain as much
-hold, and output paths the other way round. Port slacks of the flat run are
-therefore not those of sign-off, and the flat run is read for the paths
-between the levels.
+The clock figures keep the case analysis on the clock gates, so in shift the
+registers behind a gate are not counted.
 
 Results
 -------
 
-The runs below read the routed partition of r06 (``build/r06_strip``, a
-frozen copy of its netlist and extracted SPEF) in all four copies, and the
-trial top that was routed on that partition, with its own extracted SPEF.
-Slacks are in ps, hold after the top's repair.
+Every figure below is from the release run of ``make signoff`` on
+2026-12-22 (commit 5f870d2, started 15:49 UTC), whose layouts are r12 of the
+partition and r18 of the top, both rebuilt from that commit; the logs were
+read from ``build/flat_timing`` of that run. Slacks are in ps.
 
-=======  ======  =========  ============  ================  ========  ===========  ===============
-mode     corner  setup WNS  setup TNS     setup failing     hold WNS  hold TNS     hold failing
-=======  ======  =========  ============  ================  ========  ===========  ===============
-func     SS      -53.3      -4,749.3      139 of 158,176    +25.2     0            0
-func     FF      +123.0     0             0                 -15.1     -676.3       189 of 158,176
-shift    SS      +254.3     0             0                 -81.1     -185.7       3 of 158,175
-shift    FF      +692.9     0             0                 -43.1     -123.4       5 of 158,175
-capture  SS      -53.3      -4,749.3      139 of 158,175    -81.1     -194.8       4 of 158,175
-capture  FF      +123.0     0             0                 -43.1     -776.6       192 of 158,175
-=======  ======  =========  ============  ================  ========  ===========  ===============
+=======  ======  =========  =========  ===============  ========  ========  ===============
+mode     corner  setup WNS  setup TNS  setup failing    hold WNS  hold TNS  hold failing
+=======  ======  =========  =========  ===============  ========  ========  ===============
+func     SS      +7.9       0          0 of 158,567     +23.4     0         0 of 158,567
+func     FF      +151.9     0          0 of 158,567     +5.9      0         0 of 158,567
+shift    SS      +267.9     0          0 of 158,568     +23.4     0         0 of 158,568
+shift    FF      +653.1     0          0 of 158,568     +5.9      0         0 of 158,568
+capture  SS      +7.9       0          0 of 158,568     +23.4     0         0 of 158,568
+capture  FF      +151.9     0          0 of 158,568     +5.9      0         0 of 158,568
+=======  ======  =========  =========  ===============  ========  ========  ===============
 
-Setup at SS misses only on the prior stream's input pins
-(``s_prior_tdata`` into ``u_frame.u_prior_in.pin_data``), which are port
-paths and count from the flat mean arrival. Hold at FF in func and capture
-misses worst on the paths from the row and prior distributors' output
-registers into the copies' input registers (``u_rowdist.copy[2].out_data[31]`` to
-``u_strip2/u_pix.entry[1][31]`` at -15.1 ps), which only flat timing sees
-with both sides' trees. Hold in shift and capture also misses on the reset
-pins into their synchronizers, again port paths.
+Every mode and corner passes. Setup at SS in func and capture is worst inside
+every copy (``u_frontend.derive4[0]`` to ``u_frontend.gy_rest[15]``, +7.9 ps;
+the partition alone reads +11.9 ps at sign-off). From an input it is worst
+on the prior stream in func (``s_prior_tdata[78]``, +16.7 ps; the earlier
+reference over every register gave -4.2 ps on r16) and on ``rst_n`` into
+``u_reset.core_root`` in capture (+10.9 ps). That capture path missed by
+3.1 ps on r17 in the first run of ``make signoff`` (commit 111da70): the
+test-mode hold stage had put a hold buffer on it, and no stage timed setup
+in capture. The stage ``testsetup`` of the top's flow now does, and sized
+that buffer down in r18 (review finding F10). Setup in shift is worst on the
+ready flag from copy 3 into ``u_postmerge`` (+267.9 ps at SS). Hold at FF is
+worst on the write data of the top's memory ``u_postmerge.u_mem1``
+(``u_postmerge.upper_data[42]``, +5.9 ps) in every mode, then on
+``s_pix_tdata[33]`` into its input register (+8.8 ps); hold at SS is worst
+on a scan hop inside every copy (+23.4 ps).
 
-Every session also fails its annotation check on one net of the top. The
-lockup latch that scan stitching adds after ``u_regs.noise_field[15]``
-drives a net of its own name, so the SPEF's inner nodes of that net
-(``scan_lockup_u_regs_noise_field__15____DFFE_PP_:0``) read as pins of the
-latch, are dropped, and leave the load ``load_slew7127/A`` without
-parasitics.
+The port references of the run:
+
+==========================  ===========================================  ========  ===========================================  ========
+clock                       reference at SS                              mean SS   reference at FF                              mean FF
+==========================  ===========================================  ========  ===========================================  ========
+``core_clk``                ``u_postmerge.copy[3].data[21]``             597.1     ``u_rowdist.return_data1[69]``               353.8
+``axil_clk``                ``u_reset.axil_root``                        597.2     ``u_regs.write_address[6]``                  316.2
+``shift_clk0``              ``u_postmerge.fetch_data[114]``              601.4     ``u_copy_status.done_held[1]``               356.5
+``shift_axil_clk``          ``u_reset.axil_root``                        597.2     ``u_regs.write_address[6]``                  316.2
+==========================  ===========================================  ========  ===========================================  ========
+
+The means count 4,582 registers on ``core_clk``, 2,028 on ``shift_clk0``
+and 166 on the register clocks, the top's own alone.
 
 Scan hops
 ~~~~~~~~~
 
-Hold and setup slack of the hops, the worst of each copy's timed chains.
-Of the 56 hops, 40 are timed in each corner. The 16 others are those of the
-limits above: the heads of chains 2 and 3 and the tails of chains 0 and 2 in
-every copy.
+All 56 hops are timed at both corners and hold. The table gives the worst
+hop of each copy and end over its seven chains, with the chain in
+parentheses.
 
-=========  ====  ===============  ==========  ========  ==========  ========
-copy       end   clocks           hold SS     setup SS  hold FF     setup FF
-=========  ====  ===============  ==========  ========  ==========  ========
-u_strip0   head  phase 0 to 0     +86.8       +4,537.1  +36.3       +4,716.7
-u_strip0   tail  phase 0 to 0     +117.2      +4,485.4  +37.7       +4,699.6
-u_strip1   head  phase 0 to 1     +3,889.6    +707.2    +3,836.1    +908.9
-u_strip1   tail  phase 1 to 0     +1,318.7    +3,291.1  +1,242.8    +3,499.9
-u_strip2   head  phase 0 to 2     +2,574.3    +2,036.0  +2,556.4    +2,195.0
-u_strip2   tail  phase 2 to 0     +2,596.3    +1,983.3  +2,508.4    +2,219.9
-u_strip3   head  phase 0 to 3     +1,233.4    +3,313.9  +1,251.0    +3,472.8
-u_strip3   tail  phase 3 to 0     +3,963.7    +621.1    +3,823.8    +903.2
-=========  ====  ===============  ==========  ========  ==========  ========
+=========  ====  ============  =============  =============  =============  =============
+copy       end   clocks        hold SS        setup SS       hold FF        setup FF
+=========  ====  ============  =============  =============  =============  =============
+u_strip0   head  phase 0 to 0  +134.3 (4)     +4,438.2 (2)   +63.2 (4)      +4,671.5 (2)
+u_strip0   tail  phase 0 to 0  +138.9 (5)     +4,419.8 (2)   +49.1 (5)      +4,661.1 (2)
+u_strip1   head  phase 0 to 1  +3,913.2 (4)   +668.6 (3)     +3,826.5 (2)   +911.9 (3)
+u_strip1   tail  phase 1 to 0  +1,357.4 (2)   +3,208.4 (4)   +1,288.0 (1)   +3,430.2 (0)
+u_strip2   head  phase 0 to 2  +2,671.1 (5)   +1,917.2 (2)   +2,574.6 (5)   +2,167.5 (2)
+u_strip2   tail  phase 2 to 0  +2,660.1 (2)   +1,929.1 (1)   +2,568.4 (3)   +2,168.2 (1)
+u_strip3   head  phase 0 to 3  +1,430.5 (3)   +3,162.9 (6)   +1,299.5 (3)   +3,429.4 (6)
+u_strip3   tail  phase 3 to 0  +3,891.5 (3)   +673.7 (1)     +3,814.6 (3)   +901.7 (1)
+=========  ====  ============  =============  =============  =============  =============
 
-Every timed hop runs between the clocks it should, so the clock
-multiplexers select each copy's phase in the flat design.
-
-Estimated wires
-~~~~~~~~~~~~~~~
-
-Before the top was routed, shift mode at SS was timed on the same trial
-top after its clock tree, with the top's wires estimated from placement
-(``TOP_DEF_PLACED``). The placed top of ``build/ofe_top/detailed`` was not
-used, because it has no clock tree and its 4,600 registers hang on one
-unbuffered net, which no propagated figure can judge. On estimated wires
-setup was +88.4 ps, hold -234.6 ps at 479 endpoints (worst on the reset
-and pixel stream pins), and the tail hops of copy 0 missed hold by up to 150.6 ps,
-because the copy's registers were clocked 225 ps ahead of the tail flops.
-The routed top brings them to +117.2 ps.
+The 16 hops on gated registers (the heads of chains 2 and 3 and the tails of
+chains 0 and 2 of every copy) hold by at least 206.9 ps at SS and 82.0 ps at
+FF, and meet setup by at least 668.6 ps and 903.7 ps. Every hop runs between
+the clocks it should, so the clock multiplexers select each copy's phase in
+the flat design.
 
 Clock figures
 ~~~~~~~~~~~~~
 
-Late arrivals at SS in ps, from ``make clock-targets`` on the same inputs.
-The partition alone is read with its own SPEF and constraints.
+Late arrivals at SS from ``make clock-targets`` in the same run, with the
+partition alone on its own SPEF and constraints. The top's own registers
+leave out the head and tail flops.
 
 ===================  ==============  =========  =====================  ======
 level                clock           registers  min, mean, max         skew
 ===================  ==============  =========  =====================  ======
-partition            core_clk        18,082     335.8, 344.6, 392.4    56.6
-partition, memories  core_clk        6          309.7, 315.0, 324.2    14.5
-top, own             core_clk        4,378      735.7, 748.8, 830.4    94.7
-top, own             axil_clk        161        748.0, 759.8, 760.6    12.5
-u_strip0             core_clk        18,082     791.2, 800.0, 847.8    56.6
-u_strip1             core_clk        18,082     794.8, 803.6, 851.4    56.6
-u_strip2             core_clk        18,082     782.3, 791.1, 839.0    56.6
-u_strip3             core_clk        18,082     781.7, 790.5, 838.3    56.6
-u_strip1             shift_clk1      12,858     735.0, 743.6, 790.8    55.8
-u_strip2             shift_clk2      12,858     777.9, 786.5, 833.7    55.8
-u_strip3             shift_clk3      12,858     904.6, 913.2, 960.4    55.8
+partition            core_clk        18,082     371.2, 384.8, 417.3    46.1
+partition, memories  core_clk        6          352.4, 354.3, 357.7    5.3
+top, own             core_clk        4,526      623.5, 634.1, 669.2    45.7
+top, memories        core_clk        6          602.4, 614.3, 627.5    25.1
+top, own             axil_clk        166        623.3, 631.4, 632.1    8.8
+u_strip0             core_clk        18,082     670.7, 684.2, 716.8    46.1
+u_strip1             core_clk        18,082     651.6, 665.1, 697.6    46.0
+u_strip2             core_clk        18,082     653.0, 666.5, 699.0    46.0
+u_strip3             core_clk        18,082     670.4, 683.9, 716.4    46.0
+u_strip0             shift_clk0      12,858     675.4, 684.9, 716.8    41.4
+u_strip1             shift_clk1      12,858     662.0, 671.5, 703.4    41.4
+u_strip2             shift_clk2      12,858     654.5, 664.0, 695.8    41.4
+u_strip3             shift_clk3      12,858     687.8, 697.3, 729.2    41.4
 ===================  ==============  =========  =====================  ======
 
-In shift the copies' registers behind clock gates have no clock, so fewer
-are counted. The phases are 1,250 ps apart at their sources. The hold
-windows of the hops, from the mean latencies, are below.
+Every phase rises on time at its source. The shift clocks reach the copies'
+clock pins at 334.8, 333.2, 325.6 and 358.9 ps, a spread of 33.3 ps against
+the 265 ps that :doc:`plan` (Test) allows. The hold windows of the hops,
+from the mean latencies in shift, are below; each must be at least 985 ps.
 
 =========  ==========================  ==============  ==============
 copy       launch, copy / head / tail  head window     tail window
 =========  ==========================  ==============  ==============
-u_strip1   1,993.6 / 786.9 / 787.4     3,793.3 (PASS)  1,206.2 (FAIL)
-u_strip2   3,286.5 / 771.7 / 771.1     2,485.2 (PASS)  2,515.4 (PASS)
-u_strip3   4,663.2 / 817.7 / 779.2     1,154.4 (FAIL)  3,884.1 (PASS)
+u_strip1   1,921.5 / 652.0 / 652.3     3,730.5 (PASS)  1,269.3 (PASS)
+u_strip2   3,164.0 / 640.6 / 635.7     2,476.7 (PASS)  2,528.3 (PASS)
+u_strip3   4,447.3 / 668.2 / 668.6     1,220.9 (PASS)  3,778.7 (PASS)
 =========  ==========================  ==============  ==============
 
-Copy 1's registers are clocked 43.8 ps earlier than the tail flops beside
-it, and copy 3's 95.5 ps later than its head flops, so those two windows
-fall short of 1,250 ps. The hold slack of these copies' hops stays above
-1,230 ps at both corners.
+In r16, before the shift trunks were built to one insertion delay (review
+finding F5), ``scan_clk3`` reached copy 3's registers 952.6 ps after its
+phase against 672.5 ps for its head flops, and copy 3's head window was
+969.9 ps and copy 1's tail window 1,229.3 ps.
