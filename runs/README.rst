@@ -43,6 +43,11 @@ run                                              commit     level      stage rea
 :doc:`r16 <r14_top_grid_and_test_hold>`          6169fe0    top        routed ECO          18.8      0         6.4 FF     0         0      3,770
 :doc:`r17 <r17_top_status_trunks>`               7538815    top        routed ECO          -7.5      -7.5      -4.6 FF    0         0      3,980
 :doc:`r17 <r17_top_status_trunks>`               5b38a0e    top        routed ECO          12.3      0         6.0 FF     0         0      3,980
+:doc:`r18 <r18_release>`                         4f3f15f    top        capture setup       12.4      0         6.0 FF     0         0      3,980
+:doc:`r18 <r18_release>`                         5f870d2    partition  sign-off (whole)    11.9      0         9.3 FF     0         0      11,913
+:doc:`r18 <r18_release>`                         5f870d2    top        sign-off (whole)    12.9      0         5.7 FF     0         0      3,980
+:doc:`r18 <r18_release>`                         6d23ea8    partition  sign-off (whole)    11.9      0         9.3 FF     0         0      11,913
+:doc:`r18 <r18_release>`                         6d23ea8    top        sign-off (whole)    12.9      0         5.7 FF     0         0      3,980
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
 
 Measurements that changed no layout are recorded apart:
@@ -50,3 +55,22 @@ Measurements that changed no layout are recorded apart:
 stage what chains stitched in clock-tree leaf order, or delay cells in place
 of hold buffers, would save (half the hold buffers for the first); neither
 was adopted.
+
+Runs of ``make signoff``
+------------------------
+
+Each run started from a clean clone with an empty ``build/``. Times are
+wall times; the verdicts are those of ``build/signoff/summary.txt``.
+
+=============================  =========  ====================  ========  =========  =========  =========  =========  ==================================
+run                            commit     started (UTC)         wall      strip      strip      top        top        own checks
+                                                                          func       shift      func       shift
+=============================  =========  ====================  ========  =========  =========  =========  =========  ==================================
+:doc:`first <r18_release>`     111da70    2026-12-22 14:54      stopped   PASS       FAIL       stopped    stopped    flat-timing miss (capture SS -3.1
+                                                                                     (record)                          ps), the other four pass
+:doc:`second <r18_release>`    5f870d2    2026-12-22 15:50      2 h 06    PASS       PASS       PASS (1)   PASS       all five pass
+:doc:`release <r18_release>`   6d23ea8    2026-12-22 17:56      1 h 49    PASS       PASS       PASS       PASS       all five pass
+=============================  =========  ====================  ========  =========  =========  =========  =========  ==================================
+
+(1) The copies counted at the partition's shift power in the top's
+functional drop; see the record.

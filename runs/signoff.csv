@@ -43,7 +43,7 @@ ofe_top-func,exceptions,10
 ofe_top-func,hold_slack_ns,0.005739
 ofe_top-func,max_delays_ns,2.829
 ofe_top-func,period_ns,0.943
-ofe_top-func,power_mw,123.753
+ofe_top-func,power_mw,335.947
 ofe_top-func,setup_slack_ns,0.01293
 ofe_top-func,synth_cells,12084
 ofe_top-func,timed_endpoints,36737
