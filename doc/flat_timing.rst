@@ -196,10 +196,12 @@ registers behind a gate are not counted.
 Results
 -------
 
-Every figure below is from the release run of ``make signoff`` on
-2026-12-22 (commit 5f870d2, started 15:49 UTC), whose layouts are r12 of the
-partition and r18 of the top, both rebuilt from that commit; the logs were
-read from ``build/flat_timing`` of that run. Slacks are in ps.
+Every figure below is from the runs of ``make signoff`` on 2026-12-22 at
+commit 5f870d2 (started 15:50 UTC) and at the release commit 6d23ea8
+(started 17:56 UTC), whose layouts are r12 of the partition and r18 of the
+top, rebuilt by each run to the bit. The two runs' flat timing and clock
+logs in ``build/flat_timing`` print the same figures to the last digit.
+Slacks are in ps.
 
 =======  ======  =========  =========  ===============  ========  ========  ===============
 mode     corner  setup WNS  setup TNS  setup failing    hold WNS  hold TNS  hold failing

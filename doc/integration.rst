@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-``ofe_top`` is a hard block of 670.032 by 361.26 um (layout r16, commit
-6169fe0). Its four copies of ``ofe_strip`` stand in a row across the upper
-two thirds, and the top's own logic and its six memories fill the strip
-below them. The streams enter and leave on the bottom edge under the memories
+``ofe_top`` is a hard block of 670.032 by 361.26 um (layout r18, rebuilt
+by the release run of ``make signoff`` at commit 6d23ea8). Its four copies
+of ``ofe_strip`` stand in a row across the upper two thirds, and the top's
+own logic and its six memories fill the strip below them. The streams enter and leave on the bottom edge under the memories
 that buffer them. The register port, the clocks, the resets and the test pins
 are on the left edge beside the register bank and the test logic. The top and
 right edges have no pins.
@@ -50,8 +50,8 @@ M8     power only, straps of 1.92 um at 6 um, a third of the layer a rail
 M9     power only, as M8, taking the bumps
 =====  ===================================================================
 
-In the sign-off runs the copies route signals on M2 to M6 and the top on M2
-to M7 (419,150 um of signal wire in a copy and 485,598 um in the top, none on
+In the release run the copies route signals on M2 to M6 and the top on M2
+to M7 (419,150 um of signal wire in a copy and 503,402 um in the top, none on
 M8 or M9).
 
 Power
@@ -80,30 +80,29 @@ the average power of the four phases: 2.5% at the top and 0.5% in a copy.
 Power is taken at SS, 0.63 V.
 
 ======  ====  ========================  ========================  ================  ==================
-mode    rail  top, r16 (limit)          copy, r12 (limit)         sum               limit of the sum
+mode    rail  top, r18 (limit)          copy, r12 (limit)         sum               limit of the sum
 ======  ====  ========================  ========================  ================  ==================
-func    VDD   9.75 mV, 1.55% (2.0%)     2.29 mV, 0.36% (0.4%)     12.04 mV, 1.91%   2.4%
-func    VSS   9.36 mV, 1.49% (2.0%)     1.94 mV, 0.31% (0.4%)     11.30 mV, 1.79%   2.4%
+func    VDD   9.75 mV, 1.55% (2.0%)             2.29 mV, 0.36% (0.4%)     12.04 mV, 1.91%         2.4%
+func    VSS   9.36 mV, 1.49% (2.0%)             1.93 mV, 0.31% (0.4%)     11.29 mV, 1.79%         2.4%
 shift   VDD   2.39 mV, 0.38% (2.5%)     0.52 mV, 0.08% (0.5%)     2.91 mV, 0.46%    3% (19 mV)
-shift   VSS   2.30 mV, 0.36% (2.5%)     0.52 mV, 0.08% (0.5%)     2.82 mV, 0.45%    3% (19 mV)
+shift   VSS   2.29 mV, 0.36% (2.5%)     0.52 mV, 0.08% (0.5%)     2.81 mV, 0.45%    3% (19 mV)
 ======  ====  ========================  ========================  ================  ==================
 
 The worst func sum is 1.91%, or 2.39% at 1.25 times the power, against 3%.
-The figures come from the sign-off runs ``ofe_top-func`` (report of
-2026-12-22 02:52 UTC, 335.5 mW, each copy at 70.2 mW), ``ofe_top-shift``
-(2026-12-22 01:40 UTC, 78.5 mW), ``ofe_strip-func`` (2026-12-22 00:57 UTC,
-70.2 mW) and ``ofe_strip-shift`` (2026-12-21 23:07 UTC, 17.2 mW), and the maps
-below are drawn from them by ``make ir-maps``.
+The figures come from the release run of ``make signoff`` (commit 6d23ea8):
+``ofe_top-func`` (335.9 mW, each copy at 70.2 mW), ``ofe_top-shift``
+(78.6 mW, each copy at 17.2 mW), ``ofe_strip-func`` (70.2 mW) and
+``ofe_strip-shift`` (17.2 mW), and the maps below are drawn from them by
+``make ir-maps``.
 
 In the top the drop is largest at the copies, which draw 84% of the power
-through their M6 pins: 8.62, 9.75, 6.79 and 8.38 mV on VDD in func at copies
-0 to 3, the worst at copy 1's centre line (251.2, 231.5 um). The top's own
-cells see at most 5.55 mV, in the channel between copies 1 and 2 at their
-lower edge, and its memories 2.96 to 4.19 mV. Inside a copy the worst func
-drop is at the supply pins of the line-buffer memories on the left edge
-(2.29 mV), and among its cells in the left channel at (26.2, 124.2 um),
-1.86 mV on VDD and 1.94 mV on VSS. In shift the copy's worst lies in the
-bottom band, among the reduction and the port buffers.
+(4 x 70.2 of 335.9 mW) through their M6 pins: 8.62, 9.75, 6.79 and 8.38 mV
+on VDD in func at copies 0 to 3, the worst at copy 1's centre line (251.2,
+231.5 um), and the top's memories see 2.96 to 4.19 mV. Inside a copy the
+worst func drop is at the supply pins of the line-buffer memories on the
+left edge (2.29 mV), and among its cells in the left channel at (26.2,
+124.2 um), 1.93 mV on VSS. In shift the copy's worst lies in the bottom
+band, among the reduction and the port buffers.
 
 .. image:: images/ofe_top_ir_func.png
 
@@ -124,11 +123,11 @@ divider's output as a generated clock of ``clk`` and balances the two at the
 pins. The constraints allow no skew between the two pins beyond the clock
 uncertainty (28 ps for setup, 8 ps for hold). The block gives no clock out.
 
-Inside the block ``clk`` reaches the top's own registers 619 to 673 ps after
-the pin (mean 633 ps), and ``axil_clk`` its registers 640 to 648 ps after its
-pin (SS, r16, ``make clock-targets``). The port budgets count from the mean
-arrival at the block's registers, so a chip register that talks to a port
-should be clocked about as late.
+Inside the block ``clk`` reaches the top's own registers 624 to 669 ps after
+the pin (mean 634 ps), and ``axil_clk`` its registers 623 to 632 ps after its
+pin (SS, r18, ``make clock-targets`` in the release run). The port budgets
+count from the mean arrival at the block's registers, so a chip register
+that talks to a port should be clocked about as late.
 
 ``scan_clk1`` to ``scan_clk3`` are used in scan shift only, where each
 clocks one of copies 1 to 3 through a clock multiplexer. The tester then
@@ -203,7 +202,7 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-databases of the partition (r12) and the top (r16) and the parasitics of
+databases of the partition (r12) and the top (r18) and the parasitics of
 their sign-off runs. It builds nothing and fails on a missing or empty input.
 A new sign-off run empties its folder, parasitics included, so the handoff
 is best written right after the sign-off runs it names.
@@ -231,21 +230,19 @@ file                                        contents
 Sign-off
 --------
 
-The partition's sign-off of r12 (``ofe_strip-func``, configuration at
-74f8dbb) ends OPEN: every check passes but the mutant bar, 25 of 30 caught
-against 26. The top's sign-off of r16 (``ofe_top-func``) ends PARTIAL
-because drc ran in a run of its own, where it passes. Every other check
-passes, except levels, which is open because the partition is. The shift
-variants of both levels ran power and IR drop, and pass. The figures
-recorded are in ``runs/signoff.csv``.
+The release run of ``make signoff`` (commit 6d23ea8, 2026-12-22) ends
+SIGNOFF PASS in all four configurations: ``ofe_strip-func`` and
+``ofe_strip-shift`` with 28 checks each, ``ofe_top-func`` and
+``ofe_top-shift`` with 29 (levels included), record N/A as the run wrote its
+figures into ``runs/signoff.csv``. Nothing is pending.
 
 Passed at sign-off: the bench (12 runs bit-exact against the model),
 coverage, gate-level simulation of the routed netlists, equivalence of the
 netlists with the RTL, structure, clock crossings, placement, memories and
 copies, the power grid, routing, power and static IR drop, lvs, drc,
-parasitics, setup and hold in every mode at SS and FF (54 of 54 at the top),
-clocks (port register skew within 47 ps), electrical limits, the SDC
-checks and the goals.
+parasitics, setup and hold in every mode at SS, TT and FF (54 of 54 items at
+each level), clocks, electrical limits, the SDC checks, the copies' levels
+and the goals (throughput, die area, drop).
 
 What sign-off did not cover:
 
@@ -255,15 +252,21 @@ What sign-off did not cover:
 - drc ran on a sample of 10 um windows, 84 of 416 in the partition and 504
   of 2,516 in the top. lvs traces the metal from the GDS to the cells' pins
   and extracts no device, and the top's run does not look inside the copies.
+- The top's levels check takes the partition's report that it finds under
+  ``build/signoff``; in the release run both top variants read the shift
+  variant's, and both partition variants passed. Each top variant's copy
+  power is set in ``signoff/ofe_top.copies.*.toml`` from the partition's own
+  run of that mode.
 - One set of RC rules serves SS and FF. Glitch power is left out. The kit
   has no antenna rules. Current density and dynamic drop were not analysed.
 - Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, without
   the scan outputs. In the partition 717 of 55,328 compare points rest on
   random simulation. Clock crossings were not searched in shift.
 - The top times each copy by its Liberty view. The project times the
-  hierarchy flat with ``make flat-timing``, where setup misses by 4.2 ps at
-  SS on 23 prior-stream input registers in func and capture because the
-  flat mean clock arrival includes the copies' registers
-  (:doc:`flat_timing`). Scan flush (``make scan-flush``) and the four-state
-  reset simulation (``make xreset``) pass outside sign-off. Two shift hops
-  have a hold window under the project's 1,250 ps (``make clock-targets``).
+  hierarchy flat with ``make flat-timing`` outside sign-off, which passes in
+  every mode at SS and FF in the release run (setup +7.9 ps at SS inside the
+  copies, hold +5.9 ps at FF) and times all 56 scan hops across the
+  boundary (:doc:`flat_timing`). Scan flush (``make scan-flush``), the
+  four-state reset simulation (``make xreset``) and the shift phases at the
+  copies' pins (``make clock-targets``, spread 33.3 ps, every hop's hold
+  window at least 985 ps) pass outside sign-off in the same run.
