@@ -104,8 +104,8 @@ Closed in this round:
 - F5: the shift clock trunks reach the copies' pins within 33.3 ps.
 - F6: the reset pins' first registers and the registers behind the copies'
   outputs get more hold margin in the flow; the top holds by +5.7 ps at FF
-  at sign-off and +5.9 ps flat, the worst on a memory's write data, not on
-  those paths.
+  at sign-off and +5.9 ps flat, where the worst path is the write data of a
+  memory of the top, not a reset or copy-output path.
 - F8: `doc/flat_timing.rst` names the run behind each figure.
 - F9: all 56 head and tail hops are timed in shift at SS and FF.
 - F10: the first `make signoff` found setup in capture 3.1 ps short in flat
