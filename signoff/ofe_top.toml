@@ -1,4 +1,4 @@
-include = ["signoff/ofe_top.limits.toml", "signoff/ofe_top.$ir.limits.toml", "signoff/ofe_top.sources.toml", "signoff/workload.$ir.toml", "signoff/ofe_top.copies.$ir.toml"]
+include = ["signoff/ofe_top.limits.toml", "signoff/ofe_top.$ir.limits.toml", "signoff/ofe_top.sources.toml", "signoff/workload.$ir.toml"]
 name = "ofe_top-$ir"
 design = "designs/ofe_top.json"
 
@@ -24,6 +24,12 @@ name = "ofe_strip"
 lef = "build/ofe_strip/final/views/ofe_strip.lef"
 gds = "build/ofe_strip/final/ofe_strip.gds"
 lib = { slow = "build/ofe_strip/final/views/ofe_strip_SS.lib", fast = "build/ofe_strip/final/views/ofe_strip_FF.lib", typical = "build/ofe_strip/final/views/ofe_strip_TT.lib" }
+# Each top variant reads the partition's run of the same variant, from the
+# same make signoff: the levels check judges that run, and each copy draws
+# that run's power in the top's power and drop. make signoff runs the
+# partition first; scripts/check_levels.py then checks which report each
+# top variant read.
+report = "build/signoff/ofe_strip-$ir/report.json"
 
 # Port budgets the limits leave to the project. In shift the streams and the
 # register port keep their functional budgets, on the shift clocks.

@@ -243,3 +243,45 @@ proc move_clock_buffers_to_straps {layer limit} {
     puts "clock: $moved clock buffers moved onto the $layer straps"
     return $moved
 }
+
+# Delay cells are let in for the hold repair in BODY alone and barred again
+# after it, so that setup and design repair keep to buffers. Each port's net
+# and the cells on it are held meanwhile: the repair neither puts a cell
+# between a port and its buffer nor resizes the port buffer into a delay
+# cell, and every port keeps one BUF cell as its only load or driver.
+proc with_hold_cells {cells body} {
+    set lib_cells [get_lib_cells [lmap cell $cells {string cat */ $cell}]]
+    # one library cell a name in each corner's libraries
+    set found [lsort -unique [lmap cell $lib_cells {get_name $cell}]]
+    if {[llength $found] != [llength $cells]} {
+        error "hold cells: found $found for $cells"
+    }
+    set held_nets {}
+    set held_insts {}
+    foreach port [[block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+                $inst setDoNotTouch 1
+                lappend held_insts $inst
+            }
+        }
+    }
+    puts "hold cells: $cells let in; [llength $held_nets] port nets and [llength $held_insts] cells on them held"
+    unset_dont_use $lib_cells
+    set code [catch {uplevel 1 $body} result options]
+    set_dont_use $lib_cells
+    foreach inst $held_insts {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    return -options $options $result
+}

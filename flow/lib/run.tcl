@@ -4,6 +4,7 @@ set stage $::env(STAGE)
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/restitch.tcl
 source flow/lib/checks.tcl
 source tools/layout.tcl
 source flow/$level/setup.tcl

@@ -21,6 +21,7 @@ foreach {inst net} $memories {
 }
 move_clock_buffers_to_straps M5 $clock_buffer_strap_distance
 detailed_placement
+
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $::env(STAGE_DIR)/cts.skew.rpt
 report_clock_latency -digits 1 >> $::env(STAGE_DIR)/cts.skew.rpt
@@ -30,6 +31,19 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 check_constraints
+estimate_parasitics -placement
+
+# The chains were stitched by location before the tree, so consecutive flops
+# hung on different leaves, and the skew between leaves was bought back with
+# hold buffers on the scan hops (2,810 of r12's 4,951 at this stage, m01).
+# They are stitched again on the built tree, leaf net by leaf net, before
+# any repair sees them. The leaves of each chain are then put in the order
+# that costs least in hop length and in hops captured later than launched.
+report_scan_hops tree
+scan_restitch_by_leaf $chain_count "scan_in\[%d\]" "scan_out\[%d\]" $scan_skew_weight
+detailed_placement
+check_scan_chains $chain_count
+report_scan_hops restitched
 estimate_parasitics -placement
 write_timing_reports tree
 
@@ -41,7 +55,9 @@ write_timing_reports tree
 # the memories' write data, since the memory's single typical view keeps
 # its hold time there.
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells $hold_cells {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 check_macros
@@ -50,3 +66,4 @@ check_power
 check_port_buffers
 estimate_parasitics -placement
 write_timing_reports cts
+report_scan_hops cts

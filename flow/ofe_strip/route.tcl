@@ -4,9 +4,13 @@ detailed_route -output_drc $folder/route.drc.rpt
 
 # Hold reads a few ps worse on extracted wires than on estimates, so it is
 # repaired there too, at both corners.
-repair_routed_hold $routed_hold_margin $folder/route.drc.rpt
+with_hold_cells $hold_cells {
+    repair_routed_hold $routed_hold_margin $folder/route.drc.rpt
+}
 check_placement -verbose
 check_port_buffers
+check_scan_chains $chain_count
+report_scan_hops route
 
 # Extraction drops the router's patches, so the layout is saved before it.
 save_stage route

@@ -236,7 +236,9 @@ hold_margin_between_clocks $crossing_hold_uncertainty
 # the scan_en tree, which case analysis holds constant, and in r13 it left
 # 32 scan-enable pins of the prior distributor at 0.37 ns slew.
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells $hold_cells {
+    repair_timing -hold -hold_margin $hold_margin
+}
 join_scan_hop_inputs
 unset_clock_uncertainty -hold $memory_clocks
 unset_clock_uncertainty -hold $copy_clocks

@@ -18,7 +18,10 @@ set copy_load_clocks [register_clocks_behind $copy_outputs]
 puts "route: [llength $copy_load_clocks] registers behind the copies' outputs get $copy_output_hold_uncertainty ps more hold margin"
 set_clock_uncertainty -hold [expr {$functional_hold_uncertainty + $copy_output_hold_uncertainty}] $copy_load_clocks
 hold_margin_between_clocks $crossing_hold_uncertainty
-repair_routed_top $routed_setup_margin $routed_hold_margin $folder/route.drc.rpt
+# One call repairs setup and hold, so the delay cells are open to both.
+with_hold_cells $hold_cells {
+    repair_routed_top $routed_setup_margin $routed_hold_margin $folder/route.drc.rpt
+}
 unset_clock_uncertainty -hold $copy_clocks
 unset_clock_uncertainty -hold $copy_load_clocks
 drop_margin_between_clocks

@@ -47,3 +47,7 @@ set reset_pin_hold_uncertainty 25
 # chain than the core tree's own, and the two scale apart between corners.
 # Paths between the two clocks are repaired with this hold uncertainty.
 set crossing_hold_uncertainty 28
+
+# The library's delay cells, let in for hold repair alone (with_hold_cells),
+# as in the partition.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -24,7 +24,9 @@ set shift_hold_uncertainty 8
 set reset_clocks [register_clocks_behind [get_ports {rst_n axil_rst_n}]]
 puts "testhold: [llength $reset_clocks] registers behind the reset pins get $reset_pin_hold_uncertainty ps more hold margin"
 set_clock_uncertainty -hold [expr {$shift_hold_uncertainty + $reset_pin_hold_uncertainty}] $reset_clocks
-repair_timing -hold -hold_margin $test_hold_margin
+with_hold_cells $hold_cells {
+    repair_timing -hold -hold_margin $test_hold_margin
+}
 unset_clock_uncertainty -hold $reset_clocks
 detailed_placement
 check_placement -verbose
