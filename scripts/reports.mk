@@ -72,3 +72,15 @@ clock-targets:
 		grep -h '^clocks: the top\|^NOTE\|^PASS\|^FAIL' $$log; \
 		grep -q "^PASS $$level $$mode SS: \|^FAIL $$level $$mode SS" $$log || { echo "FAIL $$level $$mode SS was not measured ($$log)"; status=1; }; \
 	done; done; exit $$status
+
+# Hold cells and scan hops of both routed levels, and the flow's figures
+# that sign-off does not report (wire length, routing overflow), for the
+# run records: build/layout_figures.txt
+.PHONY: layout-figures
+layout-figures:
+	@for level in ofe_strip ofe_top; do \
+		DB=$(BUILD)/$$level/final/$$level.odb LABEL=$$level $(PNR) scripts/hold_cells.tcl > $(BUILD)/$$level/hold_cells.log 2>&1 \
+			|| { tail -5 $(BUILD)/$$level/hold_cells.log; echo "FAIL hold cells of $$level"; exit 1; }; \
+	done
+	python3 scripts/layout_figures.py $(BUILD) > $(BUILD)/layout_figures.txt
+	@cat $(BUILD)/layout_figures.txt

@@ -8,7 +8,7 @@ summary=$folder/summary.txt
 logs=$folder/logs
 pending=${SIGNOFF_PENDING:-signoff/pending}
 signoff_steps="ofe_strip-func ofe_strip-shift ofe_top-func ofe_top-shift"
-script_steps="xreset scan-flush flat-timing clock-targets check-targets"
+script_steps="xreset scan-flush flat-timing clock-targets check-targets check-levels"
 run=
 jobs=${SIGNOFF_JOBS:-7}
 # Sign-off's record check compares each run's main figures with
@@ -138,6 +138,11 @@ esac
 if [ -z "$run" ]; then
     mkdir -p $logs
     echo "step start end seconds verdict exit" > $summary
+    # the machine's memory in use through the run, every 10 s
+    rm -f $folder/memory.log
+    bash scripts/memory_log.sh $folder/memory.log 10 &
+    sampler=$!
+    trap 'kill $sampler 2> /dev/null' EXIT
 fi
 
 # both levels to GDS, the top's ECO included
@@ -173,7 +178,12 @@ run_step ofe_top-func signoff run -j $jobs $record signoff/ofe_top.toml --out $o
 run_step ofe_top-shift signoff run -j $jobs $record signoff/ofe_top.toml -D ir=shift --out $out/ofe_top-shift &
 wait_both
 
+# which partition run each top variant read
+run_step check-levels python3 scripts/check_levels.py $out
+
 if [ -n "$run" ]; then
     exit 0
 fi
+kill $sampler 2> /dev/null
+bash scripts/memory_log.sh --peak $folder/memory.log | tee $folder/memory.txt
 judge $summary

@@ -174,77 +174,157 @@ proc centroid {members} {
     return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
 }
 
-# clock arrival at a flop's clock pin, in the timer's units, on the
-# propagated clocks
-proc clock_arrival {inst} {
-    set name [string map {[ \\[ ] \\]} [$inst getName]]
-    set pin [get_pins -quiet "$name/CLK"]
-    if {[llength $pin] != 1} {
-        error "scan: no clock pin found for [$inst getName]"
+# Flops by location: leaf by leaf from left to right, cut into stripes of
+# equal count; in each stripe the leaves climb its left half and come down
+# its right half, and the flops of one leaf are taken nearest first.
+proc location_order {flops chain_count} {
+    set leaves {}
+    foreach entry $flops {
+        dict lappend leaves [lindex $entry 3] $entry
     }
-    return [get_property $pin arrival_max_rise]
-}
-
-# cost of a hop from group A to group B: the distance between their
-# centroids in microns, and WEIGHT microns for each ps by which B's clock
-# arrives later than A's, since a hop that is captured later than it is
-# launched needs hold cells
-proc hop_cost {a b weight} {
-    set distance [microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
-    if {[llength $a] < 5 || [llength $b] < 5} {
-        return $distance
+    set groups {}
+    dict for {leaf members} $leaves {
+        lassign [centroid $members] x y
+        lappend groups [list $x [lsort -real -index 1 $members]]
     }
-    set late [expr {[lindex $b 4] - [lindex $a 4]}]
-    return [expr {$distance + ($late > 0 ? $weight * $late : 0.0)}]
-}
-
-# The leaf pieces of one chain, from the scan input's point HEAD to the
-# scan output's point TAIL, reordered by moving single pieces (or-opt) as
-# long as the sum of hop costs falls. The start is the order by location.
-proc order_by_arrival {groups head tail weight} {
-    set n [llength $groups]
-    if {$n < 3} {
-        return $groups
+    set run {}
+    foreach group [lsort -real -index 0 $groups] {
+        lappend run {*}[lindex $group 1]
     }
-    set start [list [lindex $head 0] [lindex $head 1]]
-    set end [list [lindex $tail 0] [lindex $tail 1]]
-    set before 0.0
-    set sequence [concat [list $start] $groups [list $end]]
-    for {set i 0} {$i < $n + 1} {incr i} {
-        set before [expr {$before + [hop_cost [lindex $sequence $i] [lindex $sequence [expr {$i + 1}]] $weight]}]
-    }
-    for {set pass 0} {$pass < 40} {incr pass} {
-        set moved 0
-        for {set k 1} {$k <= $n} {incr k} {
-            set piece [lindex $sequence $k]
-            set previous [lindex $sequence [expr {$k - 1}]]
-            set next [lindex $sequence [expr {$k + 1}]]
-            set gain [expr {[hop_cost $previous $piece $weight] + [hop_cost $piece $next $weight] - [hop_cost $previous $next $weight]}]
-            set rest [lreplace $sequence $k $k]
-            set best -1
-            set best_cost $gain
-            for {set i 0} {$i < $n} {incr i} {
-                set a [lindex $rest $i]
-                set b [lindex $rest [expr {$i + 1}]]
-                set cost [expr {[hop_cost $a $piece $weight] + [hop_cost $piece $b $weight] - [hop_cost $a $b $weight]}]
-                if {$cost < $best_cost - 1e-6} {
-                    set best $i
-                    set best_cost $cost
-                }
+    set total [llength $run]
+    set ordered_run {}
+    set start 0
+    for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
+        set end [expr {($total * ($stripe + 1)) / $chain_count}]
+        set members [lrange $run $start [expr {$end - 1}]]
+        set start $end
+        set pieces {}
+        foreach entry $members {
+            dict lappend pieces [lindex $entry 3] $entry
+        }
+        set groups {}
+        dict for {leaf piece} $pieces {
+            lassign [centroid $piece] x y
+            lappend groups [list $x $y $piece]
+        }
+        set groups [lsort -real -index 0 $groups]
+        set count 0
+        set split [llength $groups]
+        set index 0
+        foreach group $groups {
+            if {$count >= [llength $members] / 2} {
+                set split $index
+                break
             }
-            if {$best >= 0} {
-                set sequence [linsert $rest [expr {$best + 1}] $piece]
-                incr moved
+            incr count [llength [lindex $group 2]]
+            incr index
+        }
+        set up [lsort -real -index 1 [lrange $groups 0 [expr {$split - 1}]]]
+        set down [lsort -real -decreasing -index 1 [lrange $groups $split end]]
+        lassign [lindex $members 0] inst x y
+        foreach group [concat $up $down] {
+            set taken [nearest_first [lindex $group 2] $x $y]
+            lappend ordered_run {*}$taken
+            lassign [lindex $taken end] inst x y
+        }
+    }
+    return $ordered_run
+}
+
+# the clock net one level up the tree: the one at the input of the buffer,
+# inverter or clock gate that drives NET, or "" at the tree's root
+proc clock_parent_net {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set driver [$pin getInst]
+        foreach name {A CLK clk_func} {
+            set input [$driver findITerm $name]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                return [$input getNet]
             }
         }
-        if {$moved == 0} break
     }
-    set after 0.0
-    for {set i 0} {$i < $n + 1} {incr i} {
-        set after [expr {$after + [hop_cost [lindex $sequence $i] [lindex $sequence [expr {$i + 1}]] $weight]}]
+    return ""
+}
+
+# Flops in the order of a depth-first walk of the clock tree: the flops of
+# one leaf net follow each other, then those of its siblings, then those of
+# the next branch up. Children are taken nearest first from where the walk
+# stands, and a leaf's flops nearest first too.
+proc tree_order {flops} {
+    set leaves {}
+    foreach entry $flops {
+        dict lappend leaves [[lindex $entry 3] getName] $entry
     }
-    puts [format "scan: %d leaf pieces reordered in %d passes, hop cost %.0f to %.0f" $n [expr {$pass + 1}] $before $after]
-    return [lrange $sequence 1 end-1]
+    set children {}
+    set roots {}
+    set members {}
+    dict for {leaf entries} $leaves {
+        set net [[block] findNet $leaf]
+        set path [list $leaf]
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set parent [clock_parent_net $net]
+            if {$parent eq ""} break
+            set net $parent
+            lappend path [$net getName]
+        }
+        if {$depth >= 64} {
+            error "scan: clock tree above $leaf deeper than 64 levels"
+        }
+        dict set roots [lindex $path end] 1
+        for {set level 0} {$level < [llength $path]} {incr level} {
+            set node [lindex $path $level]
+            dict lappend members $node {*}$entries
+            if {$level > 0} {
+                dict set children $node [lindex $path [expr {$level - 1}]] 1
+            }
+        }
+    }
+    set centres {}
+    dict for {node entries} $members {
+        dict set centres $node [centroid $entries]
+    }
+    set ::tree_walk {}
+    set point {0 0}
+    foreach root [lsort [dict keys $roots]] {
+        set point [walk_clock_tree $root $children $centres $leaves $point]
+    }
+    set run $::tree_walk
+    unset ::tree_walk
+    if {[llength $run] != [llength $flops]} {
+        error "scan: the walk of the clock tree met [llength $run] of [llength $flops] flops"
+    }
+    return $run
+}
+
+proc walk_clock_tree {node children centres leaves point} {
+    if {[dict exists $leaves $node]} {
+        set taken [nearest_first [dict get $leaves $node] {*}$point]
+        lappend ::tree_walk {*}$taken
+        set point [lrange [lindex $taken end] 1 2]
+    }
+    if {![dict exists $children $node]} {
+        return $point
+    }
+    set left [dict keys [dict get $children $node]]
+    while {[llength $left] > 0} {
+        set best ""
+        set best_distance -1
+        foreach child $left {
+            lassign [dict get $centres $child] x y
+            set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $child
+                set best_distance $distance
+            }
+        }
+        set left [lsearch -all -inline -not -exact $left $best]
+        set point [walk_clock_tree $best $children $centres $leaves $point]
+    }
+    return $point
 }
 
 # Chains are stitched anew on the built tree so that the flops of one leaf
@@ -252,9 +332,8 @@ proc order_by_arrival {groups head tail weight} {
 # chain's scan input and the pin that carries its last flop to the scan
 # output are found first, and the flops are then cut into stripes as
 # scan_stitch does, with whole leaves in place of single flops.
-proc scan_restitch_by_leaf {chain_count input_format output_format {skew_weight 0}} {
+proc scan_restitch_by_leaf {chain_count input_format output_format order} {
     set heads {}
-    set arrivals {}
     set old_cells {}
     set flops {}
     foreach inst [[block] getInsts] {
@@ -272,15 +351,14 @@ proc scan_restitch_by_leaf {chain_count input_format output_format {skew_weight 
         }
         lassign [instance_centre $inst] x y
         lappend flops [list $inst $x $y [[$inst findITerm CLK] getNet] [clock_root $inst]]
-        dict set arrivals $inst [clock_arrival $inst]
     }
-    set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-    if {$spread <= 0} {
-        error "scan: every flop's clock arrives at the same time; the clocks must be propagated on the built tree"
-    }
-    puts [format "scan: clock arrivals at the scan flops spread over %.1f ps" $spread]
 
-    # the pin nearest the last flop on the way to each scan output
+    # The pin nearest the last flop on the way to each scan output that
+    # serves the scan output alone: the walk from the port passes a buffer
+    # or inverter only while its output drives nothing but the way to the
+    # port. Repair can hang the scan output on an inverter of the last
+    # flop's functional logic; moving that inverter's input would change the
+    # logic (r19 did so, and sign-off's equivalence check failed).
     set tails {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set port [[block] findBTerm [format $output_format $chain]]
@@ -301,6 +379,7 @@ proc scan_restitch_by_leaf {chain_count input_format output_format {skew_weight 
             if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
                 error "scan output $chain is driven by [$cell getName]"
             }
+            if {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] != 1} break
             set tail [$cell findITerm A]
             set net [$tail getNet]
         }
@@ -311,20 +390,15 @@ proc scan_restitch_by_leaf {chain_count input_format output_format {skew_weight 
         }
     }
 
-    # one run over all flops, leaf by leaf from left to right, cut into
-    # stripes of equal count; a leaf at a cut is split between two stripes
-    set leaves {}
-    foreach entry $flops {
-        dict lappend leaves [lindex $entry 3] $entry
-    }
-    set groups {}
-    dict for {leaf members} $leaves {
-        lassign [centroid $members] x y
-        lappend groups [list $x [lsort -real -index 1 $members]]
-    }
-    set run {}
-    foreach group [lsort -real -index 0 $groups] {
-        lappend run {*}[lindex $group 1]
+    # One run over all flops, cut into pieces of equal count, one a chain.
+    # By location: leaf by leaf from left to right, and within each stripe
+    # up its left half and down its right half. By tree: the clock tree is
+    # walked depth first, so that consecutive leaves share as much of the
+    # tree as possible, and a leaf at a cut is split between two chains.
+    if {$order eq "tree"} {
+        set run [tree_order $flops]
+    } else {
+        set run [location_order $flops $chain_count]
     }
     set total [llength $run]
 
@@ -333,96 +407,81 @@ proc scan_restitch_by_leaf {chain_count input_format output_format {skew_weight 
         set box [[[block] findBTerm [format $input_format $chain]] getBBox]
         lappend inputs [list $chain [$box xMin]]
     }
-    set order [lmap entry [lsort -integer -index 1 $inputs] {lindex $entry 0}]
+    set port_order [lmap entry [lsort -integer -index 1 $inputs] {lindex $entry 0}]
 
     foreach iterm [lmap entry $flops {[lindex $entry 0] findITerm SI}] {
         $iterm disconnect
     }
 
+    # pieces to ports by the x of their centroids; within each piece the
+    # flops of one clock follow each other
+    set pieces {}
     set start 0
-    set lengths {}
-    set latches 0
-    for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
-        set end [expr {($total * ($stripe + 1)) / $chain_count}]
+    for {set piece 0} {$piece < $chain_count} {incr piece} {
+        set end [expr {($total * ($piece + 1)) / $chain_count}]
         set members [lrange $run $start [expr {$end - 1}]]
         set start $end
-        set chain [lindex $order $stripe]
+        lassign [centroid $members] x y
+        lappend pieces [list $x $members]
+    }
+    set pieces [lsort -real -index 0 $pieces]
 
-        # leaves of the stripe, up its left half and down its right half
-        set pieces {}
-        foreach entry $members {
-            dict lappend pieces [lindex $entry 3] $entry
-        }
-        set groups {}
-        dict for {leaf piece} $pieces {
-            lassign [centroid $piece] x y
-            set arrival 0.0
-            foreach entry $piece {
-                set arrival [expr {$arrival + [dict get $arrivals [lindex $entry 0]]}]
-            }
-            lappend groups [list $x $y [lindex $piece 0 4] $piece [expr {$arrival / [llength $piece]}]]
-        }
-        set groups [lsort -real -index 0 $groups]
-        set count 0
-        set split [llength $groups]
-        set index 0
-        foreach group $groups {
-            if {$count >= [llength $members] / 2} {
-                set split $index
-                break
-            }
-            incr count [llength [lindex $group 3]]
-            incr index
-        }
-        set up [lsort -real -index 1 [lrange $groups 0 [expr {$split - 1}]]]
-        set down [lsort -real -decreasing -index 1 [lrange $groups $split end]]
-        set head [dict get $heads [format $input_format $chain]]
-        lassign [box_centre [[[block] findBTerm [format $input_format $chain]] getBBox]] x y
-        set tail_point [box_centre [[[block] findBTerm [format $output_format $chain]] getBBox]]
+    set lengths {}
+    set latches 0
+    for {set piece 0} {$piece < $chain_count} {incr piece} {
+        set members [lindex $pieces $piece 1]
+        set chain [lindex $port_order $piece]
         set ordered {}
-        foreach clock [lsort -unique [lmap group $groups {lindex $group 2}]] {
-            set block_groups {}
-            foreach group [concat $up $down] {
-                if {[lindex $group 2] eq $clock} {
-                    lappend block_groups $group
+        foreach clock [lsort -unique [lmap entry $members {lindex $entry 4}]] {
+            foreach entry $members {
+                if {[lindex $entry 4] eq $clock} {
+                    lappend ordered $entry
                 }
             }
-            if {$skew_weight > 0} {
-                set block_groups [order_by_arrival $block_groups [list $x $y] $tail_point $skew_weight]
-            }
-            lappend ordered {*}$block_groups
         }
-        set previous $head
+        # the end nearer the scan input comes first
+        lassign [box_centre [[[block] findBTerm [format $input_format $chain]] getBBox]] x y
+        set first [lindex $ordered 0]
+        set last [lindex $ordered end]
+        if {abs([lindex $last 1] - $x) + abs([lindex $last 2] - $y) < abs([lindex $first 1] - $x) + abs([lindex $first 2] - $y)} {
+            set ordered [lreverse $ordered]
+        }
+
+        set previous [dict get $heads [format $input_format $chain]]
         set previous_clock ""
         set length 0
-        foreach group $ordered {
-            foreach entry [nearest_first [lindex $group 3] $x $y] {
-                lassign $entry inst x y leaf clock
-                if {$previous_clock ne "" && $clock ne $previous_clock} {
-                    set previous [lockup_latch $previous_flop $previous]
-                    set latch [[block] findInst "scan_lockup_[regsub -all {[^A-Za-z0-9_]} [$previous_flop getName] _]"]
-                    set box [$previous_flop getBBox]
-                    $latch setLocation [$box xMin] [$box yMin]
-                    $latch setPlacementStatus PLACED
-                    incr latches
-                }
-                [$inst findITerm SI] connect $previous
-                set output [$inst findITerm QN]
-                set previous [$output getNet]
-                if {$previous eq "NULL"} {
-                    set previous [odb::dbNet_create [block] "scan_[$inst getName]"]
-                    $output connect $previous
-                }
-                set previous_flop $inst
-                set previous_clock $clock
-                incr length
+        set leaf_changes 0
+        set previous_leaf ""
+        foreach entry $ordered {
+            lassign $entry inst x y leaf clock
+            if {$previous_clock ne "" && $clock ne $previous_clock} {
+                set previous [lockup_latch $previous_flop $previous]
+                set latch [[block] findInst "scan_lockup_[regsub -all {[^A-Za-z0-9_]} [$previous_flop getName] _]"]
+                set box [$previous_flop getBBox]
+                $latch setLocation [$box xMin] [$box yMin]
+                $latch setPlacementStatus PLACED
+                incr latches
             }
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                incr leaf_changes
+            }
+            [$inst findITerm SI] connect $previous
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create [block] "scan_[$inst getName]"]
+                $output connect $previous
+            }
+            set previous_flop $inst
+            set previous_clock $clock
+            set previous_leaf $leaf
+            incr length
         }
         set tail [dict get $tails $chain]
         $tail disconnect
         $tail connect $previous
         lappend lengths $length
-        puts "scan: chain $chain restitched with $length flops on [llength $ordered] leaf pieces"
+        puts "scan: chain $chain restitched with $length flops, $leaf_changes hops between leaves"
     }
 
     # cells that carried only old hops

@@ -37,10 +37,9 @@ estimate_parasitics -placement
 # hung on different leaves, and the skew between leaves was bought back with
 # hold buffers on the scan hops (2,810 of r12's 4,951 at this stage, m01).
 # They are stitched again on the built tree, leaf net by leaf net, before
-# any repair sees them. The leaves of each chain are then put in the order
-# that costs least in hop length and in hops captured later than launched.
+# any repair sees them.
 report_scan_hops tree
-scan_restitch_by_leaf $chain_count "scan_in\[%d\]" "scan_out\[%d\]" $scan_skew_weight
+scan_restitch_by_leaf $chain_count "scan_in\[%d\]" "scan_out\[%d\]" $scan_chain_order
 detailed_placement
 check_scan_chains $chain_count
 report_scan_hops restitched

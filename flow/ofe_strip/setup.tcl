@@ -13,8 +13,7 @@ set routed_hold_margin 10
 # The library's delay cells, let in for hold repair alone (with_hold_cells).
 # The slowest threshold gives the most delay for its area and leaks least.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-# Leaf order of the chains: a hop captured a ps later than it is launched
-# weighs as much as this many microns of hop. r19's chains in leaf order by
-# location alone kept 800 routed hold cells on 579 of the 991 hops that
-# pass between leaves.
-set scan_skew_weight 20
+# Leaf order of the chains: "tree" walks the clock tree depth first, so
+# that consecutive flops share as much of the tree as they can; "location"
+# takes the leaves by place.
+set scan_chain_order tree
