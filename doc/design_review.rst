@@ -179,6 +179,49 @@ layout r16).
      - A stage after the ECO (``flow/ofe_top/testsetup.tcl``) times setup in capture on routed wires at SS and sizes cells, without adding or removing any, where a path lies under 10 ps; on r18 it sized that buffer down and the path gained 14 ps
      - ``make flat-timing`` in capture at SS and FF; sign-off ``slack`` of the top in capture
 
+Review of release 1.0, and the hold-cell work of 1.1
+----------------------------------------------------
+
+A run of ``make signoff`` from a clean checkout of release 1.0 (d15ba3c), on
+a machine of the same kind, rebuilt both layouts to the bit and agreed with
+every figure of the README. Its findings, G1 to G4, and G5, found while the
+partition's chains were stitched in clock-tree leaf order for 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The copies' power was typed into the top's configuration (70.2 mW in func and 17.2 mW in shift, from r12), so any new partition layout left the top's power, drop and levels check judged on the old partition's figures
+     - Each top variant names the partition run of its own variant as the copy's ``report`` (``build/signoff/ofe_strip-$ir/report.json``), so sign-off takes the copies' power and the levels verdict from that run of the same ``make signoff``; the typed figures are gone. ``scripts/check_levels.py`` reads each top report's inputs and fails unless it read exactly its own variant's partition report, unchanged since, with a PASS verdict
+     - ``make signoff`` (step ``check-levels``); seen to fail on a top func run pointed at the shift report (runs/r23_hold_cells.rst)
+   * - G2
+     - high
+     - The top's two variants side by side peaked at 44.1 GB of 47 GB and needed a swap file that the machine does not come with; sign-off's own process held about 19 GB of that in each top run
+     - See the run record of 1.1 for the schedule that ``make signoff`` now follows; the machine's memory is sampled every 10 s through the run and the peak is written to ``build/signoff/memory.txt`` and into the run record
+     - the runs of ``make signoff`` for 1.1
+   * - G3
+     - low
+     - The top's drc notes 771,535 markers in 14 rules that sign-off does not judge, four times the partition's per window; ``V7.M8.AUX.2``, ``V6.M7.AUX.2`` and ``GATE.S.1`` appear at the top alone
+     - Counted by rule at both levels on the layouts of 1.1 and traced to the structures that draw them (run record of 1.1)
+     - sign-off ``drc`` notes; run record of 1.1
+   * - G4
+     - medium
+     - Sign-off's record check was N/A in the release run of 1.0, which wrote ``runs/signoff.csv`` itself
+     - A run with ``SIGNOFF_RECORD=1`` writes the new layouts' figures; the release run then runs without it, so that the record check compares
+     - the release run of 1.1
+   * - G5
+     - high
+     - Found by sign-off's equivalence check on the first partition with re-stitched chains (r19): 8 registers' next states differed from synthesis. The re-stitch walked back from each scan output through buffers and inverters to the last flop and moved the input of the cell nearest it; repair had hung ``scan_out`` on an inverter that also fed the flop's own hold path (``u_scatter.pin_beat[104]``), so that inverter's input went to another flop
+     - The walk passes a buffer or inverter only while its output drives nothing but the way to the port, and moves the pin on the first net that other logic shares (``flow/lib/restitch.tcl``); r23 passes equivalence
+     - sign-off ``equiv`` of the partition (compares the routed netlist with synthesis, scan enable at 0)
+
 Review of the copy status registers
 -----------------------------------
 

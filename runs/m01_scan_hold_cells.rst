@@ -17,6 +17,11 @@ parasitics. Neither was adopted.
 Runs
 ----
 
+(The scripts named here stood in ``runs/m01`` at commit 987db83. For
+release 1.1 ``restitch.tcl`` and the hop report of ``scan_hops.tcl`` moved to
+``flow/lib/restitch.tcl`` and ``check_chains.tcl`` to ``scripts/``; see
+:doc:`r23_hold_cells`.)
+
 Each run is the partition's cts stage started by hand from the placed
 database of r12, with the environment of the flow's ``run_stage`` (SS and FF
 libraries, ``DONT_USE`` as in the flow, three threads), through

@@ -11,6 +11,7 @@ signoff_steps="ofe_strip-func ofe_strip-shift ofe_top-func ofe_top-shift"
 script_steps="xreset scan-flush flat-timing clock-targets check-targets check-levels"
 run=
 jobs=${SIGNOFF_JOBS:-7}
+top_jobs=${SIGNOFF_TOP_JOBS:-12}
 # Sign-off's record check compares each run's main figures with
 # runs/signoff.csv. SIGNOFF_RECORD=1 has every run write its figures there
 # first, for a run whose figures are to be committed as the project's
@@ -169,14 +170,13 @@ own_checks &
 run_step ofe_strip-func signoff run -j $jobs $record signoff/ofe_strip.toml --out $out/ofe_strip-func &
 run_step ofe_strip-shift signoff run -j $jobs $record signoff/ofe_strip.toml -D ir=shift --out $out/ofe_strip-shift &
 wait_both
-# The top's two variants run side by side as well, each on its share of
-# the cores: one after the other they take about six hours, longer than a
-# working session. A whole top run at the default share held about 20 GB,
-# and two such runs beside other jobs ran out of the machine's 47 GB (r17);
-# a run on fewer cores holds less.
-run_step ofe_top-func signoff run -j $jobs $record signoff/ofe_top.toml --out $out/ofe_top-func &
-run_step ofe_top-shift signoff run -j $jobs $record signoff/ofe_top.toml -D ir=shift --out $out/ofe_top-shift &
-wait_both
+# The top's two variants run one after the other. Side by side on 7 cores
+# each they peaked at 44.1 GB of the machine's 47 GB and needed swap, which
+# the machine does not come with: sign-off's own process holds up to about
+# 19 GB in each top run, and the timing sessions several GB each. One top
+# run alone on 7 cores peaked at about 24 GB (r18, in the machine's total).
+run_step ofe_top-func signoff run -j $top_jobs $record signoff/ofe_top.toml --out $out/ofe_top-func
+run_step ofe_top-shift signoff run -j $top_jobs $record signoff/ofe_top.toml -D ir=shift --out $out/ofe_top-shift
 
 # which partition run each top variant read
 run_step check-levels python3 scripts/check_levels.py $out

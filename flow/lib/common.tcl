@@ -245,11 +245,16 @@ proc move_clock_buffers_to_straps {layer limit} {
 }
 
 # Delay cells are let in for the hold repair in BODY alone and barred again
-# after it, so that setup and design repair keep to buffers. Each port's net
-# and the cells on it are held meanwhile: the repair neither puts a cell
-# between a port and its buffer nor resizes the port buffer into a delay
-# cell, and every port keeps one BUF cell as its only load or driver.
+# after it, so that setup and design repair keep to buffers. A port whose
+# net meets one BUF cell, its port buffer, has that net and cell held
+# meanwhile: the repair neither puts a cell between the port and its buffer
+# nor resizes the buffer into a delay cell. A port net that meets a
+# register or a copy directly, as some of the top's do, stays free, so that
+# hold repair can pad it (r24 held those too and missed hold by 87 ps).
 proc with_hold_cells {cells body} {
+    if {[llength $cells] == 0} {
+        return [uplevel 1 $body]
+    }
     set lib_cells [get_lib_cells [lmap cell $cells {string cat */ $cell}]]
     # one library cell a name in each corner's libraries
     set found [lsort -unique [lmap cell $lib_cells {get_name $cell}]]
@@ -261,16 +266,17 @@ proc with_hold_cells {cells body} {
     foreach port [[block] getBTerms] {
         set net [$port getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set pins [$net getITerms]
+        if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1} continue
+        set inst [[lindex $pins 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
         if {![$net isDoNotTouch]} {
             $net setDoNotTouch 1
             lappend held_nets $net
         }
-        foreach pin [$net getITerms] {
-            set inst [$pin getInst]
-            if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
-                $inst setDoNotTouch 1
-                lappend held_insts $inst
-            }
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_insts $inst
         }
     }
     puts "hold cells: $cells let in; [llength $held_nets] port nets and [llength $held_insts] cells on them held"

@@ -17,6 +17,11 @@ set copy_outputs [get_pins -filter "direction == output" u_strip*/*]
 set copy_load_clocks [register_clocks_behind $copy_outputs]
 puts "route: [llength $copy_load_clocks] registers behind the copies' outputs get $copy_output_hold_uncertainty ps more hold margin"
 set_clock_uncertainty -hold [expr {$functional_hold_uncertainty + $copy_output_hold_uncertainty}] $copy_load_clocks
+# The memories have one typical view for all corners, and their write data
+# bound hold at FF in 1.0 (sign-off +5.7 ps, flat timing +5.9 ps) and in
+# r26 (the flow's +3.9 ps): their clock pins get more margin here too.
+set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {$functional_hold_uncertainty + $memory_routed_hold_uncertainty}] $memory_clocks
 hold_margin_between_clocks $crossing_hold_uncertainty
 # One call repairs setup and hold, so the delay cells are open to both.
 with_hold_cells $hold_cells {
@@ -24,6 +29,7 @@ with_hold_cells $hold_cells {
 }
 unset_clock_uncertainty -hold $copy_clocks
 unset_clock_uncertainty -hold $copy_load_clocks
+unset_clock_uncertainty -hold $memory_clocks
 drop_margin_between_clocks
 
 # The repair on extracted wires buffers more head and tail flops' data inputs

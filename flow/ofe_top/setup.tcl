@@ -38,6 +38,9 @@ set copy_hold_uncertainty 40
 # flat timing reads a copy's own paths 4 to 6 ps worse than its view.
 set copy_output_hold_uncertainty 15
 
+# The memories' clock pins get this much more hold margin on routed wires.
+set memory_routed_hold_uncertainty 8
+
 # The reset pins' first registers in the test modes get this much more hold
 # margin at SS. In r16 axil_rst_n held by 21.5 ps at SS and 1.1 ps at FF:
 # the long clock tree and the short path from the pin shrink apart.
@@ -48,6 +51,11 @@ set reset_pin_hold_uncertainty 25
 # Paths between the two clocks are repaired with this hold uncertainty.
 set crossing_hold_uncertainty 28
 
-# The library's delay cells, let in for hold repair alone (with_hold_cells),
-# as in the partition.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold repair at the top keeps to buffers: no delay cells are let in
+# (with_hold_cells with an empty list changes nothing). With the partition's
+# four delay cells (r25) the top's hold cells fell from 7,652 to 5,525 and
+# their area from 624 to 367 um2, but the prior stream's input registers,
+# padded for hold behind their pins, lost setup at SS (the flow's worst
+# 12.4 to 6.7 ps): a delay cell slows more from FF to SS than the buffers it
+# replaces, and these ports' windows are narrow. 1.0's margins stand.
+set hold_cells {}

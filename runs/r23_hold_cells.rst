@@ -1,0 +1,138 @@
+r19 to r27: hold cells of release 1.1
+=====================================
+
+Release 1.0's routed partition (r12) holds 6,661 hold buffers among its
+70,433 placed cells, 4,312 of them on scan hops, where a flop's QN runs
+straight into the next flop's SI. The chains were stitched by location
+before the clock tree, so consecutive flops hung on different leaves. The
+measurement m01 (:doc:`m01_scan_hold_cells`) found, at the clock-tree stage
+alone, that chains stitched in leaf order and the library's delay cells
+would leave about a fifth of the hold cells there. These runs put both into
+the flow and carry them to routed layouts.
+
+What changed in the flow
+------------------------
+
+* The chains are stitched again after the clock tree is built, before any
+  repair (``scan_restitch_by_leaf`` in ``flow/lib/restitch.tcl``, called by
+  ``flow/ofe_strip/cts.tcl``). Each chain keeps its scan input and output
+  port, the ports stay where the floorplan puts them, lengths are equal
+  (2,583 or 2,584 flops), and a lockup latch goes where the clock root
+  changes (the partition has one root, so none is needed). The stage then
+  walks every chain (``check_scan_chains``) and stops on a flop left out, a
+  QN that feeds two scan inputs, a clock change without a latch, a chain
+  that ends elsewhere or lengths more than 10% apart; the route stage walks
+  them again.
+* The delay cells ``HB1xp67`` to ``HB4xp67`` (RVT, the slowest threshold:
+  the most delay for their area, the least leakage) are let in for hold
+  repair alone, at the clock-tree stage and in the routed repair, and barred
+  again after it (``with_hold_cells`` in ``flow/lib/common.tcl``). Each port
+  whose net meets one ``BUF`` cell has that net and cell held meanwhile, so
+  every port keeps its ``BUF`` port buffer as the one cell on its net
+  (``check_port_buffers`` passes in both stages). The routed repair does
+  setup and hold in one call, so the delay cells are open to its setup part
+  as well; the counts below show what it chose.
+
+Partition runs
+--------------
+
+Every run starts from the same synthesis netlist and differs from r12 only
+in the clock-tree and route stages. Figures are the flow's (hold cells and
+hops counted by ``scripts/hold_cells.tcl`` on the routed database; slacks
+from each stage's summary, setup at SS and hold at FF, extracted wires).
+
+====  ====================================  =========  =========  ==========  =========  ==========  ===========
+run   chains                                hold       on hops    hold area   hops       setup SS /  routed wire
+                                            cells                 (um2)       across     hold FF     (um)
+                                                                              leaves     (ps)
+====  ====================================  =========  =========  ==========  =========  ==========  ===========
+r12   by location before the tree (1.0)     6,661      4,312      520.05      9,396      7.1 / 10.0  419,150
+r19   leaf order by location                3,027      800        198.73      991        7.7 / 12.4  428,259
+r20   as r19, leaves reordered by clock     2,920      709        192.30      991
+      arrival (4 um a ps)
+r21   as r20, 20 um a ps                    2,789      621        184.73      991
+r22   depth-first walk of the clock tree    2,471      90         163.09      992        10.4 / 12.5 432,354
+r23   as r22, scan outputs traced to the    2,430      103        160.37      992        10.9 / 12.4 432,203
+      first shared net (adopted)
+====  ====================================  =========  =========  ==========  =========  ==========  ===========
+
+r19 to r22 are not usable layouts: their re-stitch changed the logic (G5 in
+:doc:`../doc/design_review`). Sign-off's equivalence check of r19 found 8
+registers whose next states differed from synthesis. The walk from
+``scan_out`` back to the chain's last flop passed an inverter that repair
+had shared between the scan output and the flop's own hold path
+(``u_scatter.pin_beat[104]``), and moved that inverter's input to the new
+last flop. From r23 the walk stops at the first net that other logic
+shares; sign-off's equivalence check of r23 passes (``--only equiv``,
+23:19 UTC). r20 to r22 had the same fault; their hold counts stand as
+measurements of the order alone.
+
+Why the order by the tree: in r19 most of the 991 hops between leaves still
+needed a cell after routing, although the clock skew between their leaves
+was mostly within 2 ps at FF (a count over r21's routed hops, clock
+arrivals at FF on extracted wires: 757 of the 991 within -2 to +2 ps, 266
+of those with hold cells). What such a hop lacks is the
+common clock path: the timer derates the launch and capture branches apart
+below the point where they part, and for leaves far apart in the tree that
+point lies near the root. Ordering the leaves by arrival (r20, r21) left
+that unchanged. A depth-first walk of the tree makes most hops between
+leaves pass between siblings, whose paths part only at the last buffer:
+hold cells on hops fell from 621 to 90.
+
+The partition's layout of 1.1 is r23: netlist prefix 991ef56637ee,
+reproduced bit for bit by two later builds (r25, r26 of the top rebuilt it
+from its floorplan after edits to the shared flow scripts).
+
+The top
+-------
+
+The top's own four chains were stitched by location as before, and hold
+repair was measured with and without the delay cells, on the partition r23.
+Figures are the flow's final summary (SS setup, FF hold), and the counts of
+``make layout-figures``.
+
+====  ===================================  =========  =========  ==========  ==========
+run   hold repair                          hold       on hops    hold area   setup SS /
+                                           cells                 (um2)       hold FF
+                                                                             (ps)
+====  ===================================  =========  =========  ==========  ==========
+r18   buffers (1.0, partition r12)         7,652      915        624.23      12.4 / 6.0
+r24   delay cells, every port net held     (hold missed by 87 ps at SS on inputs that
+                                           meet a register directly)
+r25   delay cells, only port nets that     5,525      1,293      366.93      6.7 / 0.8
+      meet a BUF held
+r26   buffers                              see the sign-off runs             10.6 / 3.9
+r27   buffers, memories' clock pins with   see the sign-off runs
+      8 ps more hold margin when routed
+====  ===================================  =========  =========  ==========  ==========
+
+The delay cells were not adopted at the top. They cut its hold cells by
+2,127 and 257 um2, but the prior stream's input registers, which hold
+repair pads behind their pins, lost setup at SS: a delay cell slows more
+from FF to SS than the buffers it replaces, and these ports' windows are
+narrow (input budget 613 ps of the 943 ps period). r26 keeps 1.0's hold
+repair; its worst hold at FF was a memory's write data, as in 1.0, and r27
+gives the memories' clock pins 8 ps more hold margin in the routed repair,
+as the clock-tree stage already does.
+
+Stitching the top's chains in tree order was not tried: its 4,746 scan
+inputs include the hop and lockup structure of the copies' chains, and its
+hold cells on hops (915 in r18) come from the shift-mode hold stage and the
+routed repair, not from the tree's leaves alone. The upper bound of the
+saving is those 915 cells and 69 um2.
+
+Checks seen to fail
+-------------------
+
+* ``scripts/check_chains.tcl`` on r23's routed database passed ("every
+  chain runs from its scan input to its scan output") and, with
+  ``BREAK=1`` (one scan input cut), failed with 4 faults: chain 2 ends after
+  1,457 flops, 16,956 of 18,082 flops on chains, lengths more than 10%
+  apart.
+* ``scripts/layout_figures.py`` failed on a folder whose hop report is
+  empty ("FAIL no hold cell count of ofe_strip").
+* ``scripts/check_levels.py`` failed on a top func run pointed at the
+  partition's shift report (a scratch copy of the configuration, sign-off
+  ``--only levels``)::
+
+      FAIL ofe_top-func read build/signoff/ofe_strip-shift/report.json, the partition's shift run, not ofe_strip-func
