@@ -229,8 +229,12 @@ Test
 Every flop is a scan flop, and clock gates (``ofe_clock_gate`` on
 ``ICGx1_ASAP7_75t_R``) take ``scan_en`` on their test enable. Each copy has 7
 chains and the top 4, and the chains of one level differ in length by at most
-10%. Chains are stitched by placement after the first global placement. A top
-chain that crosses between ``axil_clk`` and ``clk`` flops gets a lockup latch.
+10%. Chains are stitched by placement after the first global placement. The
+partition's are stitched again once its clock tree is built, in the order of
+a depth-first walk of the tree, so that consecutive flops share most of
+their clock path and the scan hops need few hold cells (release 1.1,
+:doc:`../runs/r23_hold_cells`). A top chain that crosses between
+``axil_clk`` and ``clk`` flops gets a lockup latch.
 
 Each copy chain has a head flop and a tail flop at the top, on ``clk``, placed
 beside the copy's scan pins. The long route between the left edge and a copy
@@ -370,44 +374,45 @@ the project's own scripts.
 Size
 ----
 
-The sizes are measured on the layouts that are signed off, the partition of
-r12 (commit e27be40) and the top of r16 (commit 6169fe0), each from its
-synthesized netlist and its routed DEF (``make unit-sizes``). Synthesis keeps
+The sizes are measured on the layouts of release 1.1, the partition of r23
+and the top of r27 (commit 8cac749, :doc:`../runs/r23_hold_cells`), each
+from its synthesized netlist and its routed DEF (``make unit-sizes``). Synthesis keeps
 a unit's name only on registers and clock gates, so every other cell is
 counted with the unit of the nearest register or memory that it feeds, and a
 cell that feeds none with the unit that drives it. Areas are LEF areas in
 um2. The placed columns include what repair added to a unit but leave out its
-hold buffers, which are counted on their own. Cells that serve no one unit
+hold cells (hold buffers and, in the partition, delay cells), which are
+counted on their own. Cells that serve no one unit
 have rows of their own. The figures inside a unit below come from
 ``scripts/unit_sizes.py --depth 2``.
 
 =================  =========  ==========  =========  ==========  =========  =======
 partition, unit    registers  synthesis   um2        placed      um2        hold
-                              cells                  cells                  buffers
+                              cells                  cells                  cells
 =================  =========  ==========  =========  ==========  =========  =======
-u_solve            2,547      12,062      1,718      12,403      1,934      232
-u_kalman           3,986      11,097      1,789      11,240      2,098      1,175
-u_ring             2,283      7,479       1,196      8,095       1,406      413
-u_prevwin          2,126      5,236       982        5,535       1,169      1,232
-u_tensor           1,157      4,846       757        4,923       848        242
-u_xl and u_xr      1,688      6,484       979        6,700       1,120      476
-u_scatter          1,026      4,222       617        4,360       699        381
-u_reduce           1,584      2,723       590        2,710       714        1,130
-u_frontend         738        1,721       311        1,734       367        125
-u_linebuf          392        960         161        998         195        253
-u_bilinear         90         952         128        971         136        7
-u_pix              263        283         79         289         100        253
-u_ctrl             100        450         64         496         75         10
-own registers      102        111         30         154         41         194
+u_solve            2,547      12,062      1,718      12,399      1,930      136
+u_kalman           3,986      11,097      1,789      11,240      2,098      312
+u_ring             2,283      7,479       1,196      8,095       1,405      274
+u_prevwin          2,126      5,236       982        5,528       1,167      283
+u_tensor           1,157      4,846       757        4,936       850        89
+u_xl and u_xr      1,688      6,484       979        6,690       1,118      259
+u_scatter          1,026      4,222       617        4,363       699        369
+u_reduce           1,584      2,723       590        2,744       717        37
+u_frontend         738        1,721       311        1,734       367        45
+u_linebuf          392        960         161        998         194        149
+u_bilinear         90         952         128        975         137
+u_pix              263        283         79         287         100        334
+u_ctrl             100        450         64         495         74         2
+own registers      102        111         30         154         41         133
 clock tree                                           1,162       201
 scan enable tree                                     995         83
-port buffers                                         961         72         515
-ties, scan chains                                    46          2          23
+port buffers                                         971         64
+ties, scan chains                                    51          2          8
 taps                                                 4,623       135
-total              18,082     58,626      9,401      68,395      11,393     6,661
+total              18,082     58,626      9,401      68,440      11,382     2,430
 =================  =========  ==========  =========  ==========  =========  =======
 
-With its hold buffers the partition has 75,056 placed cells in 11,913 um2,
+With its hold cells the partition has 70,870 placed cells in 11,542 um2,
 and six memories. Registers set its size. The kit's flops have only an
 inverted output and synthesis keeps every register's polarity, so most flops
 carry an inverter. The 18,082 flops and 13,830 inverters make 31,912 of the
@@ -452,35 +457,38 @@ every cycle. The age and admission compares across the entries make a pool
 2,460 to 2,690 cells. ``u_reduce`` is mostly its posterior word FIFO, ten
 words of 130 bits (1,300 registers).
 
-Most hold buffers delay scan connections: 4,294 of the 6,661 end at a scan
-input, 2,898 of them at registers behind a clock gate. The FIFO entries of
-``u_reduce`` and ``u_kalman`` and the look-ahead words of ``u_prevwin`` are
-the largest such groups. The hold column counts a buffer on a scan connection with the unit
-that drives it.
+In r12, the partition of 1.0, 4,294 of its 6,661 hold buffers delayed scan
+connections, because its chains were stitched by location before the clock
+tree. In r23 the chains follow the tree and hold repair may use the
+library's delay cells: of the 2,430 hold cells, 1,838 delay data inputs, 481
+data inputs behind a clock gate, and 111 scan inputs (39 of them behind a
+clock gate). The hold column counts a cell on a scan connection with the
+unit that drives it.
 
 =================  =========  ==========  =========  ==========  =========  =======
 top, unit          registers  synthesis   um2        placed      um2        hold
-                              cells                  cells                  buffers
+                              cells                  cells                  cells
 =================  =========  ==========  =========  ==========  =========  =======
-u_postmerge        1,336      3,318       597        4,497       794        1,526
-u_frame            1,007      2,300       405        2,469       495        2,351
-u_priordist        843        1,523       315        2,345       446        176
-u_rowdist          843        1,678       326        2,227       437        181
-u_regs             156        493         79         600         97         186
-u_xrelay01 to 23   336        348         99         352         124        717
-u_scan_hop0 to 3   56         112         19         325         57         231
-u_reset            17         32          6          43          8          4
-u_clock_mux1 to 3             7           1          16          1
-copy ports                    1,478       65         2,764       169        1,484
-clock tree                                           238         40
-scan enable tree                                     237         26
-ties, scan chains                                    135         7          11
+u_postmerge        1,336      3,319       597        4,452       793        1,771
+u_frame            1,007      2,262       404        2,335       490        2,477
+u_priordist        843        1,541       316        2,250       440        462
+u_rowdist          843        1,636       324        2,148       436        484
+u_regs             160        611         92         721         111        207
+u_copy_status      148        738         95         820         113        24
+u_xrelay01 to 23   336        348         99         352         124        1,301
+u_scan_hop0 to 3   56         112         19         345         62         131
+u_reset            17         32          6          42          8          8
+u_clock_mux1 to 3             7           1          31          5
+copy ports                    1,478       65         2,690       167        939
+clock tree                                           297         51
+scan enable tree                                     230         25
+ties, scan chains                                    130         6          26
 taps                                                 18,080      527
-total              4,594      11,289      1,912      34,328      3,227      6,867
+total              4,746      12,084      2,018      34,923      3,359      7,830
 =================  =========  ==========  =========  ==========  =========  =======
 
-With its hold buffers the top has 41,195 placed cells of its own in
-3,770 um2, with six memories and the four copies. Copy ports are the
+With its hold buffers the top has 42,753 placed cells of its own in
+3,994 um2, with six memories and the four copies. Copy ports are the
 inverters and buffers between the top's registers and the copies' pins. The
 top's units are mostly 128-bit registers. Each distributor keeps an output
 word for each copy and two words read from its memories (768 of its 843

@@ -5,8 +5,8 @@
 
 # Each label is run, commit and the netlist's sha256 prefix. The write step
 # fails on any other netlist, so a new layout needs a new label here.
-SCAN_STRIP_LAYOUT ?= r12 e27be40 e127b0aa141c
-SCAN_TOP_LAYOUT ?= r18 5f870d2 a58c0609d77a
+SCAN_STRIP_LAYOUT ?= r23 8cac749 991ef56637ee
+SCAN_TOP_LAYOUT ?= r27 8cac749 4da270e3a8f2
 SCAN_STRIP_NETLIST ?= build/ofe_strip/final/ofe_strip.v
 SCAN_TOP_NETLIST ?= build/ofe_top/final/ofe_top.v
 SCAN_CHAIN_FILE ?= doc/scan_chains.csv
