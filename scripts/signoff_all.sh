@@ -139,10 +139,11 @@ esac
 if [ -z "$run" ]; then
     mkdir -p $logs
     echo "step start end seconds verdict exit" > $summary
-    # the machine's memory in use through the run, every 10 s
+    # The machine's memory in use through the run, every 10 s. The sampler
+    # runs in a subshell of its own, so that waiting for the steps does not
+    # wait for it (the record run of 1.1 stalled there).
     rm -f $folder/memory.log
-    bash scripts/memory_log.sh $folder/memory.log 10 &
-    sampler=$!
+    sampler=$( (bash scripts/memory_log.sh $folder/memory.log 10 > /dev/null 2>&1 & echo $!) )
     trap 'kill $sampler 2> /dev/null' EXIT
 fi
 
