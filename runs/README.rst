@@ -48,7 +48,17 @@ run                                              commit     level      stage rea
 :doc:`r18 <r18_release>`                         5f870d2    top        sign-off (whole)    12.9      0         5.7 FF     0         0      3,980
 :doc:`r18 <r18_release>`                         6d23ea8    partition  sign-off (whole)    11.9      0         9.3 FF     0         0      11,913
 :doc:`r18 <r18_release>`                         6d23ea8    top        sign-off (whole)    12.9      0         5.7 FF     0         0      3,980
+:doc:`r19 <r23_hold_cells>`                      0793396    partition  detailed route      7.7       0         12.4 FF
+:doc:`r22 <r23_hold_cells>`                      4f8acd6    partition  detailed route      10.4      0         12.5 FF
+:doc:`r23 <r23_hold_cells>`                      4f8acd6    partition  detailed route      10.9      0         12.4 FF    0         0      11,542
+:doc:`r25 <r23_hold_cells>`                      (1)        top        routed ECO          6.7       0         0.8 FF
+:doc:`r26 <r23_hold_cells>`                      (1)        top        routed ECO          10.6      0         3.9 FF
+:doc:`r27 <r23_hold_cells>`                      8cac749    top        routed ECO          11.0      0         10.2 FF    0         0      3,994
+:doc:`r23 <r23_hold_cells>`                      8cac749    partition  sign-off (whole)    13.6      0         12.3 FF    0         0      11,542
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
+
+(1) r25 and r26 ran from working trees between 4f8acd6 and 8cac749; 8cac749
+holds both of their flow changes and r27's. Empty cells were not read.
 
 Measurements that changed no layout are recorded apart:
 :doc:`m01 <m01_scan_hold_cells>` measured at the partition's clock-tree

@@ -41,20 +41,20 @@ in the clock-tree and route stages. Figures are the flow's (hold cells and
 hops counted by ``scripts/hold_cells.tcl`` on the routed database; slacks
 from each stage's summary, setup at SS and hold at FF, extracted wires).
 
-====  ====================================  =========  =========  ==========  =========  ==========  ===========
-run   chains                                hold       on hops    hold area   hops       setup SS /  routed wire
-                                            cells                 (um2)       across     hold FF     (um)
+====  ====================================  =========  =========  ==========  =========  ===========  ===========
+run   chains                                hold       on hops    hold area   hops       setup SS /   routed wire
+                                            cells                 (um2)       across     hold FF      (um)
                                                                               leaves     (ps)
-====  ====================================  =========  =========  ==========  =========  ==========  ===========
-r12   by location before the tree (1.0)     6,661      4,312      520.05      9,396      7.1 / 10.0  419,150
-r19   leaf order by location                3,027      800        198.73      991        7.7 / 12.4  428,259
+====  ====================================  =========  =========  ==========  =========  ===========  ===========
+r12   by location before the tree (1.0)     6,661      4,312      520.05      9,396      7.1 / 10.0   419,150
+r19   leaf order by location                3,027      800        198.73      991        7.7 / 12.4   428,259
 r20   as r19, leaves reordered by clock     2,920      709        192.30      991
       arrival (4 um a ps)
 r21   as r20, 20 um a ps                    2,789      621        184.73      991
-r22   depth-first walk of the clock tree    2,471      90         163.09      992        10.4 / 12.5 432,354
-r23   as r22, scan outputs traced to the    2,430      103        160.37      992        10.9 / 12.4 432,203
+r22   depth-first walk of the clock tree    2,471      90         163.09      992        10.4 / 12.5  432,354
+r23   as r22, scan outputs traced to the    2,430      103        160.37      992        10.9 / 12.4  432,203
       first shared net (adopted)
-====  ====================================  =========  =========  ==========  =========  ==========  ===========
+====  ====================================  =========  =========  ==========  =========  ===========  ===========
 
 r19 to r22 are not usable layouts: their re-stitch changed the logic (G5 in
 :doc:`../doc/design_review`). Sign-off's equivalence check of r19 found 8
@@ -91,22 +91,23 @@ repair was measured with and without the delay cells, on the partition r23.
 Figures are the flow's final summary (SS setup, FF hold), and the counts of
 ``make layout-figures``.
 
-====  ===================================  =========  =========  ==========  ==========
-run   hold repair                          hold       on hops    hold area   setup SS /
-                                           cells                 (um2)       hold FF
-                                                                             (ps)
-====  ===================================  =========  =========  ==========  ==========
-r18   buffers (1.0, partition r12)         7,652      915        624.23      12.4 / 6.0
-r24   delay cells, every port net held     (hold missed by 87 ps at SS on inputs that
-                                           meet a register directly)
-r25   delay cells, only port nets that     5,525      1,293      366.93      6.7 / 0.8
+====  =====================================  =========  =========  ==========  ===========
+run   hold repair                            hold       on hops    hold area   setup SS /
+                                             cells                 (um2)       hold FF
+                                                                               (ps)
+====  =====================================  =========  =========  ==========  ===========
+r18   buffers (1.0, partition r12)           7,652      915        624.23      12.4 / 6.0
+r24   delay cells, every port net held                                         hold -87 at SS
+r25   delay cells, only port nets that       5,525      1,293      366.93      6.7 / 0.8
       meet a BUF held
-r26   buffers                              see the sign-off runs             10.6 / 3.9
-r27   buffers, memories' clock pins with   see the sign-off runs
+r26   buffers                                7,235      1,142      584.47      10.6 / 3.9
+r27   buffers, memories' clock pins with     7,830      1,177      634.38      11.0 / 10.2
       8 ps more hold margin when routed
-====  ===================================  =========  =========  ==========  ==========
+====  =====================================  =========  =========  ==========  ===========
 
-The delay cells were not adopted at the top. They cut its hold cells by
+r24 missed hold at SS by 87 ps on the register port's inputs, which meet
+their registers with no port buffer, since their nets were held from the
+repair. The delay cells were not adopted at the top. They cut its hold cells by
 2,127 and 257 um2, but the prior stream's input registers, which hold
 repair pads behind their pins, lost setup at SS: a delay cell slows more
 from FF to SS than the buffers it replaces, and these ports' windows are

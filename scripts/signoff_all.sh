@@ -155,7 +155,7 @@ if [ -z "$run" ] && ! awk '$1 == "layouts" && $6 == 0 { found = 1 } END { exit !
 fi
 
 # the project's own checks, which read only the layouts, one after the other
-# beside the partition's two runs
+# beside the partition's functional run
 own_checks() {
     for target in xreset scan-flush flat-timing clock-targets; do
         run_step $target make --no-print-directory $target
@@ -163,19 +163,21 @@ own_checks() {
     run_step check-targets check_final_targets
 }
 
-# The partition goes first: the top's levels check reads its functional
-# report, and the top's drop in func takes each copy's power from it.
+# Memory sets the schedule: the machine has 47 GB and no swap. In the record
+# run of 1.1 the partition's two runs side by side, with the project's
+# checks beside them, went past 47 GB within eight minutes (sign-off's own
+# process grows to about 11 GB in each partition run, with timing sessions
+# of about 3 GB each), and in 1.0 the top's two variants side by side
+# peaked at 44.1 GB with swap in use (sign-off's own process holds up to
+# about 19 GB in a top run). So each sign-off run has the machine to itself,
+# but for the project's checks (about 7 GB) beside the first.
+#
+# The partition goes first: each top variant's levels check and copy power
+# read the partition run of its own variant.
 own_checks &
-# Each run gets a fixed share of the cores, so that two side by side
-# neither oversubscribe the machine nor change with its size.
 run_step ofe_strip-func signoff run -j $jobs $record signoff/ofe_strip.toml --out $out/ofe_strip-func &
-run_step ofe_strip-shift signoff run -j $jobs $record signoff/ofe_strip.toml -D ir=shift --out $out/ofe_strip-shift &
 wait_both
-# The top's two variants run one after the other. Side by side on 7 cores
-# each they peaked at 44.1 GB of the machine's 47 GB and needed swap, which
-# the machine does not come with: sign-off's own process holds up to about
-# 19 GB in each top run, and the timing sessions several GB each. One top
-# run alone on 7 cores peaked at about 24 GB (r18, in the machine's total).
+run_step ofe_strip-shift signoff run -j $jobs $record signoff/ofe_strip.toml -D ir=shift --out $out/ofe_strip-shift
 run_step ofe_top-func signoff run -j $top_jobs $record signoff/ofe_top.toml --out $out/ofe_top-func
 run_step ofe_top-shift signoff run -j $top_jobs $record signoff/ofe_top.toml -D ir=shift --out $out/ofe_top-shift
 
