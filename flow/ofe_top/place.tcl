@@ -34,7 +34,14 @@ if {$stage eq "global"} {
         set pins [$net getITerms]
         if {[llength $pins] == 0} continue
         set master [[[lindex $pins 0] getInst] getMaster]
-        if {[llength $pins] == 1 && ([string match BUF* [$master getName]] || [$master isSequential])} continue
+        if {[llength $pins] == 1 && [$master isSequential]} continue
+        # A buffer that repair left on the port serves as its port buffer
+        # and is kept from later repair too: in r27 setup repair took out
+        # m_post_tready's, and the port met two gates at sign-off.
+        if {[llength $pins] == 1 && [string match BUF* [$master getName]]} {
+            set_dont_touch [[lindex $pins 0] getInst]
+            continue
+        }
         set label [regsub -all {[^A-Za-z0-9_]} $name _]
         set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${label}_buffer -net_name ${label}_buffered]
         set_dont_touch $buffer

@@ -23,6 +23,18 @@ set_clock_uncertainty -hold [expr {$functional_hold_uncertainty + $copy_output_h
 set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
 set_clock_uncertainty -hold [expr {$functional_hold_uncertainty + $memory_routed_hold_uncertainty}] $memory_clocks
 hold_margin_between_clocks $crossing_hold_uncertainty
+# Registers behind the data input ports are repaired for setup with more
+# margin. In the record run of 1.1 sign-off read the prior stream's inputs
+# of r27 at -0.3 ps at SS, where the flow read +11.0 ps: its port reference
+# register stood 7.3 ps later in the clock tree (the register nearest the
+# mean arrival, chosen on its own extraction) and the port's wire read 6 ps
+# slower. Sizing these paths in the capture stage instead (r28) sped up a
+# launch flop and broke hold at FF on a scan hop, which that stage, at SS
+# alone, does not see; this repair times both corners.
+set functional_setup_uncertainty 28
+set input_clocks [register_clocks_behind [all_inputs -no_clocks]]
+puts "route: [llength $input_clocks] registers behind the data inputs get $input_setup_uncertainty ps more setup margin"
+set_clock_uncertainty -setup [expr {$functional_setup_uncertainty + $input_setup_uncertainty}] $input_clocks
 # One call repairs setup and hold, so the delay cells are open to both.
 with_hold_cells $hold_cells {
     repair_routed_top $routed_setup_margin $routed_hold_margin $folder/route.drc.rpt
@@ -30,6 +42,7 @@ with_hold_cells $hold_cells {
 unset_clock_uncertainty -hold $copy_clocks
 unset_clock_uncertainty -hold $copy_load_clocks
 unset_clock_uncertainty -hold $memory_clocks
+unset_clock_uncertainty -setup $input_clocks
 drop_margin_between_clocks
 
 # The repair on extracted wires buffers more head and tail flops' data inputs

@@ -38,6 +38,10 @@ set copy_hold_uncertainty 40
 # flat timing reads a copy's own paths 4 to 6 ps worse than its view.
 set copy_output_hold_uncertainty 15
 
+# Registers behind the data inputs get this much more setup margin on
+# routed wires (route.tcl).
+set input_setup_uncertainty 15
+
 # The memories' clock pins get this much more hold margin on routed wires.
 set memory_routed_hold_uncertainty 8
 
