@@ -375,7 +375,8 @@ Size
 ----
 
 The sizes are measured on the layouts of release 1.1, the partition of r23
-and the top of r27 (commit 8cac749, :doc:`../runs/r23_hold_cells`), each
+(commit 8cac749) and the top of r29 (commit 5052926,
+:doc:`../runs/r23_hold_cells`), each
 from its synthesized netlist and its routed DEF (``make unit-sizes``). Synthesis keeps
 a unit's name only on registers and clock gates, so every other cell is
 counted with the unit of the nearest register or memory that it feeds, and a
@@ -469,26 +470,26 @@ unit that drives it.
 top, unit          registers  synthesis   um2        placed      um2        hold
                               cells                  cells                  cells
 =================  =========  ==========  =========  ==========  =========  =======
-u_postmerge        1,336      3,319       597        4,452       793        1,771
-u_frame            1,007      2,262       404        2,335       490        2,477
-u_priordist        843        1,541       316        2,250       440        462
-u_rowdist          843        1,636       324        2,148       436        484
-u_regs             160        611         92         721         111        207
-u_copy_status      148        738         95         820         113        24
-u_xrelay01 to 23   336        348         99         352         124        1,301
-u_scan_hop0 to 3   56         112         19         345         62         131
-u_reset            17         32          6          42          8          8
-u_clock_mux1 to 3             7           1          31          5
-copy ports                    1,478       65         2,690       167        939
-clock tree                                           297         51
-scan enable tree                                     230         25
-ties, scan chains                                    130         6          26
+u_postmerge        1,336      3,319       597        4,389       793        1,265
+u_frame            1,007      2,262       404        2,338       490        1,990
+u_priordist        843        1,541       316        2,178       438        306
+u_rowdist          843        1,636       324        2,097       436        173
+u_regs             160        611         92         721         111        209
+u_copy_status      148        738         95         813         112        24
+u_xrelay01 to 23   336        348         99         349         124        797
+u_scan_hop0 to 3   56         112         19         325         61         113
+u_reset            17         32          6          42          8          7
+u_clock_mux1 to 3             7           1          30          5
+copy ports                    1,478       65         2,603       165        1,254
+clock tree                                           264         45
+scan enable tree                                     231         25
+ties, scan chains                                    131         6          15
 taps                                                 18,080      527
-total              4,746      12,084      2,018      34,923      3,359      7,830
+total              4,746      12,084      2,018      34,591      3,346      6,153
 =================  =========  ==========  =========  ==========  =========  =======
 
-With its hold buffers the top has 42,753 placed cells of its own in
-3,994 um2, with six memories and the four copies. Copy ports are the
+With its hold buffers the top has 40,744 placed cells of its own in
+3,837 um2, with six memories and the four copies. Copy ports are the
 inverters and buffers between the top's registers and the copies' pins. The
 top's units are mostly 128-bit registers. Each distributor keeps an output
 word for each copy and two words read from its memories (768 of its 843

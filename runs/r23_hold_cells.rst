@@ -103,6 +103,10 @@ r25   delay cells, only port nets that       5,525      1,293      366.93      6
 r26   buffers                                7,235      1,142      584.47      10.6 / 3.9
 r27   buffers, memories' clock pins with     7,830      1,177      634.38      11.0 / 10.2
       8 ps more hold margin when routed
+r28   as r27, port buffers kept, capture                                         20.7 / -2.4
+      stage sizing below 25 ps
+r29   as r27, port buffers kept, inputs'     6,153      878        491.36      15.2 / 9.9
+      registers 15 ps more setup margin
 ====  =====================================  =========  =========  ==========  ===========
 
 r24 missed hold at SS by 87 ps on the register port's inputs, which meet
@@ -115,6 +119,24 @@ narrow (input budget 613 ps of the 943 ps period). r26 keeps 1.0's hold
 repair; its worst hold at FF was a memory's write data, as in 1.0, and r27
 gives the memories' clock pins 8 ps more hold margin in the routed repair,
 as the clock-tree stage already does.
+
+The record run (below) failed r27's functional sign-off on two items:
+``m_post_tready`` met two gates with no buffer between (setup repair in the
+placement stage had taken out the repair buffer that stood for its port
+buffer; in r18 the same buffer happened to survive), and setup at SS missed
+by 0.3 ps on ``s_prior_tdata[123]``, where the flow read +11.0 ps. On that
+path sign-off took its port reference from
+``u_postmerge.copy[3].data[68]/CLK`` at 641.3 ps, the flow from
+``u_rowdist.copy[3].out_data[0]/CLK`` at 634.0 ps (each the register nearest
+the mean arrival on its own extraction), and sign-off's port wire read 6 ps
+slower. r28 kept every buffer that stands for a port buffer and raised the
+capture-mode sizing stage's margin to 25 ps: that stage, timed at SS alone,
+sped up a launch flop and broke hold at FF on a scan hop (-2.4 ps). r29
+keeps the port buffers and gives the registers behind the data inputs 15 ps
+more setup margin in the routed repair, which times both corners; its flow
+figures are +15.2 ps setup at SS and +9.9 ps hold at FF, and the prior
+input path that failed reads +52.5 ps. r29's netlist prefix is
+a986a6a0b6b6.
 
 Stitching the top's chains in tree order was not tried: its 4,746 scan
 inputs include the hop and lockup structure of the copies' chains, and its
@@ -137,3 +159,106 @@ Checks seen to fail
   ``--only levels``)::
 
       FAIL ofe_top-func read build/signoff/ofe_strip-shift/report.json, the partition's shift run, not ofe_strip-func
+
+The record run of make signoff (8cac749)
+----------------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` from a clean clone at 8cac749, started
+2026-12-22 23:42:39 UTC. Steps (``build/signoff/summary.txt``):
+
+====================  ========  =======  ========
+step                  seconds   verdict  exit
+====================  ========  =======  ========
+layouts               246       pass     0
+xreset                1         pass     0
+scan-flush            39        pass     0
+flat-timing           921       pass     0
+clock-targets         363       pass     0
+check-targets         14        pass     0
+ofe_strip-func        1,888     PASS     0
+ofe_strip-shift       1,894     PASS     0
+ofe_top-func          4,022     FAIL     1
+ofe_top-shift         187       stopped  143
+check-levels          0         miss     1
+====================  ========  =======  ========
+
+* Both partition configurations passed (28 checks each, record N/A: 16
+  figures written). Excerpts: ``runs/excerpts/r23_record_strip_*.txt``.
+* ``ofe_top-func`` on r27 failed ``electrical`` (port buffer of
+  ``m_post_tready``) and ``slack`` (setup -0.3 ps at SS in func and
+  capture); every other check passed. Its power check noted "each
+  ofe_strip counts with the 69.97 mW of its own run", and its levels check
+  read ``build/signoff/ofe_strip-func/report.json``, which said PASS.
+  Excerpt: ``runs/excerpts/r27_record_top_func.txt``.
+* ``ofe_top-shift`` was stopped after 3 minutes, once r27 was known to need
+  a new layout; ``check-levels`` then found no shift report.
+* The layouts rebuilt to the bit: partition 991ef56637ee, top 4da270e3a8f2,
+  as in the working build.
+* The run stalled 4 minutes after the partition's runs: waiting for both,
+  the script also waited for its memory sampler. The sampler was stopped by
+  hand at 00:22 and a second one started for the rest of the run; the
+  script was then fixed (817f214).
+* Memory: the partition's two runs side by side, with the project's checks
+  beside them, took the machine past its 47 GB within eight minutes
+  (2026-12-22 23:50:33 UTC). A swap file that this machine holds from an
+  earlier session was switched on at that moment as a guard, and up to
+  3.1 GB of it was used; the sampled peak is 47.1 GB in use. ``ofe_top-func``
+  alone on 12 cores peaked at 26.1 GB (with the CI check of the tree running
+  beside it); sign-off's own process held up to 22.5 GB. ``make signoff``
+  now gives each sign-off run the machine to itself (1788eee).
+* The figures it wrote to ``runs/signoff.csv`` are not committed: the top's
+  are r27's, which is replaced. The next record run writes them anew.
+
+Flat timing in the record run (r23 and r27): setup +6.1 ps at SS in func
+and capture on ``s_prior_tdata[100]`` (1.0: +7.9 ps inside a copy), hold
++10.2 ps at FF on a memory's write data (1.0: +5.9 ps), all 56 head and tail
+hops timed in shift at SS and FF (worst hold +136.3 ps at SS, +73.7 ps at FF).
+
+drc markers by rule
+-------------------
+
+Sign-off's drc runs the kit's deck on a sample of 10 um windows (84 of 416 in
+the partition, 504 of 2,516 at the top) and judges none of these rules. The
+counts of the record run:
+
+=====================  ===========  ===========
+rule                   partition    top (r27)
+                       (r23, 84     (504
+                       windows)     windows)
+=====================  ===========  ===========
+V7.M8.AUX.2                         605,696
+V4.M5.AUX.2            10,812       57,446
+V2.M3.AUX.2            5,317        25,421
+V5.M6.AUX.2            3,106        23,878
+V6.M7.AUX.2                         23,108
+M1.S.2                 6,015        14,700
+LIG.S.4-5              5,972        14,232
+M4.S.5                 608          3,858
+M5.S.5                 58           900
+LIG.LISD.S.7           52           136
+V0.S.1                 44           81
+M4.S.3                 32           69
+M4.S.4                 4            27
+total                  32,020       769,552
+=====================  ===========  ===========
+
+``GATE.S.1``, which 1.0's top showed 22 times, does not appear on r27's
+sampled windows. Per window the top's markers other than ``V7.M8.AUX.2``
+(325) are fewer than the partition's (381); ``V7.M8.AUX.2`` alone makes the
+top's count four times the partition's. What draws them:
+
+* ``Vn.Mn+1.AUX.2`` asks a via to be exactly as wide as the metal above it,
+  across that metal. The kit's cuts are 32 nm square, so a cut under any
+  wider wire breaks it: the partition's ``V2`` to ``V5`` under the M3 to M6
+  straps and wide wires, the top's ``V6`` under its 0.544 um M7 straps (the
+  grid's M6 to M7 connections and the copies' M6 pins), and every ``V7``.
+  M8's narrowest wire is 40 nm, so no V7 of this kit can pass, the kit's own
+  ``VIA78`` included (its M8 pad is 40 nm across a 32 nm cut). The top's
+  ``V7`` are the via arrays between its M7 straps and its M8 bump mesh; the
+  partition has no M7 or M8. ``V6.M7.AUX.2`` at the top is the class that
+  the partition shows on V5 and M6.
+* The drawing was not changed. Without V7 the M8 and M9 mesh, which carries
+  the bumps' current (the top's functional drop is 9.7 mV of 12.6 mV), could
+  not reach the M7 straps; fewer cuts an array would lower the count and
+  raise the drop. Nothing the project's flow adds draws a class that its
+  partition does not show, apart from the layers that only the top uses.
