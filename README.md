@@ -8,27 +8,35 @@ leaves as 2x2 blocks of 32 bits and returns one frame later as the prior. The
 block is hierarchical: the top `ofe_top` holds four copies `u_strip0` to
 `u_strip3` of one hardened strip partition `ofe_strip`, 30 SRAM macros in all.
 
-![routed top with its four copies, layout r18](doc/images/ofe_top_routed.png)
+![routed top with its four copies, layout r29](doc/images/ofe_top_routed.png)
 
-The design is **signed off**: the release run of `make signoff`, from a
-clean checkout at commit 6d23ea8 on 2026-12-22 (wall time 1 h 49 min), rebuilt
-both levels to GDS and ended SIGNOFF PASS in all four sign-off
+Release 1.0 is **signed off**: the release run of `make signoff`, from a
+clean checkout at commit 6d23ea8 on 2026-12-22 (wall time 1 h 49 min),
+rebuilt both levels to GDS and ended SIGNOFF PASS in all four sign-off
 configurations (`ofe_strip-func`, `ofe_strip-shift`, `ofe_top-func`,
-`ofe_top-shift`), and the project's own checks (four-state reset
-simulation, scan flush, flat timing, clock targets, target check) passed.
-`signoff/pending` is empty. The run wrote its figures into
-`runs/signoff.csv` (`SIGNOFF_RECORD=1`), so sign-off's record check was
-N/A in it; a later run without that setting compares against them. The
-release is 1.0 (`VERSION`, section Release 1.0 below). The specification is
-in `doc/` (start with `doc/plan.rst`), the runs in `runs/` (this one in
+`ofe_top-shift`), and the project's own checks passed (section Release 1.0).
+
+Release 1.1, hold cells and power of the partition, is **in progress and
+not signed off** (section Release 1.1). This commit builds its layouts: the
+partition r23, whose scan chains are stitched again in clock-tree order
+after the tree and whose hold repair may use the library's delay cells, and
+the top r29 on it. The partition r23 passed sign-off in both variants in
+the record run of commit 8cac749; the top r29 is the fix of that run's
+top failure, and its own sign-off runs are reported below. `VERSION` still
+reads 1.0.
+
+The specification is in `doc/` (start with `doc/plan.rst`), the runs in
+`runs/` (1.1's in `runs/r23_hold_cells.rst`, 1.0's in
 `runs/r18_release.rst`), the integration notes in `doc/integration.rst`, and
-the tools that run each step in `tools/README.rst`. The layout picture is
-drawn by `make pictures` from r18.
+the tools that run each step in `tools/README.rst`. The layout pictures are
+drawn by `make pictures` from r23 and r29.
 
 ## Targets and results
 
-Every figure is from the release run (commit 6d23ea8) unless its row says
-otherwise; its layouts are r12 of the partition (commit e27be40, rebuilt to
+This table is release 1.0's, the last signed-off state. The layouts that
+this commit builds (r23 and r29) have their figures in section Release 1.1.
+Every figure is from the release run of 1.0 (commit 6d23ea8) unless its row
+says otherwise; its layouts are r12 of the partition (commit e27be40, rebuilt to
 the bit) and r18 of the top (rebuilt at the run's commit). Short excerpts of
 its sign-off reports are in `runs/excerpts/r18_release_*.txt`.
 
@@ -62,6 +70,94 @@ its sign-off reports are in `runs/excerpts/r18_release_*.txt`.
 | partition utilization and aspect | 52%, about 1.6 tall to 1 wide | 52.8%, 1.60 | release |
 | scan chains | 7 a copy, 4 at top, within 10% | 2,583 to 2,584 and 1,172 to 1,173 | `make scan-chains` on the release run's flush |
 | protocol models | no error | exchange, ring and ring pipeline pass | `make model`, 0a2c87d |
+
+## Release 1.1 (in progress)
+
+Release 1.1 recovers hold cells, area and power in the partition; the
+specification's targets and the locked limits are unchanged, and
+`tb/` and `tests/cases/workload/` equal their locked copies.
+
+What changed from 1.0 (run record `runs/r23_hold_cells.rst`):
+
+- The partition's scan chains are stitched again after the clock tree, in
+  the order of a depth-first walk of the tree (`flow/lib/restitch.tcl`),
+  so that consecutive flops share most of their clock path; seven chains
+  of 2,583 or 2,584 flops, the scan ports where the floorplan puts them,
+  the lockup rule kept. Each stage that touches the chains walks them
+  (`check_scan_chains`).
+- Hold repair in the partition may use the delay cells `HB1xp67` to
+  `HB4xp67` (RVT), for that repair alone; the port buffers stay `BUF`
+  cells (`with_hold_cells` in `flow/lib/common.tcl`).
+- The top keeps 1.0's hold repair with buffers: with the delay cells (r25)
+  it had 2,127 fewer hold cells but lost setup at SS on the prior stream's
+  inputs. Its memories' clock pins get 8 ps more hold margin in the routed
+  repair, the registers behind its data inputs 15 ps more setup margin, and
+  a buffer that stands for a port buffer is kept from repair (r29).
+- Each top variant reads the partition's run of its own variant as the
+  copies' report, so the copies' power and the levels check follow the
+  layout; the typed copy power is gone, and `scripts/check_levels.py`
+  checks which report each top variant read (step `check-levels`).
+- `make signoff` gives each sign-off run the machine to itself and samples
+  the machine's memory through the run (`build/signoff/memory.txt`).
+- The review of 1.0's release check and of this work is entered as G1 to G5
+  in `doc/design_review.rst`.
+
+Before and after. 1.0's figures are from its release run (6d23ea8) and the
+flow's logs of r12 and r18; 1.1's partition figures from the record run of
+8cac749 (r23); the top's from the flow of r29 (5052926) and, where marked,
+from the sign-off runs of r29 described below. Hold cells, hops, wire
+length and overflow are counted by `make layout-figures`.
+
+| figure | partition 1.0 (r12) | partition 1.1 (r23) | top 1.0 (r18) | top 1.1 (r29) |
+|---|---|---|---|---|
+| hold cells, all | 6,661 (520 um2) | 2,430 (160 um2) | 7,652 (624 um2) | 6,153 (491 um2) |
+| hold cells on scan hops | 4,312 | 103 | 915 | 878 |
+| placed cells (sign-off) | 70,433 | 66,247 | 24,535 | TOPPLACED |
+| cell area (sign-off) | 11,778 um2 | 11,407 um2 | 3,452 um2 | TOPAREA |
+| routed wire length | 419,150 um | 432,203 um | 503,402 um | 493,836 um |
+| global route overflow | 0 | 0 | 0 | 0 |
+| setup WNS at SS (sign-off) | +11.9 ps | +13.6 ps | +12.9 ps | TOPSETUP |
+| hold WNS at FF (sign-off) | +9.3 ps | +12.3 ps | +5.7 ps | TOPHOLD |
+| power, func, at SS | 70.20 mW | 69.97 mW | 335.9 mW | TOPPOWERF |
+| power, shift | 17.15 mW | 16.77 mW | 78.6 mW | TOPPOWERS |
+| static drop, func (VDD) | 2.29 mV (0.363%) | 2.29 mV (0.363%) | 9.75 mV (1.548%) | TOPDROPF |
+| static drop, shift (VDD) | 0.52 mV (0.083%) | 0.51 mV (0.080%) | 2.39 mV (0.379%) | TOPDROPS |
+
+The job's targets: routed hold cells in the partition at most 3,330 (2,430)
+and fewer than 500 on scan hops (103): met. The partition's functional
+power below 70.2 mW: met by 0.24 mW (69.97 mW). The scan-input nets are
+longer (half-perimeter 99.5 mm against 76.2 mm in r12), and the flops' QN
+outputs that drive them toggle with the data; that is a likely reason the
+saving is small, not measured apart. The
+top's below 335.9 mW: TOPPOWERTARGET. The partition's static drop in func
+is unchanged to the digit: its worst point is a memory's pin, whose power
+is the limits' figure.
+
+Runs of `make signoff` for 1.1 (`runs/r23_hold_cells.rst`):
+
+- Record run, commit 8cac749, 2026-12-22 23:42 UTC, `SIGNOFF_RECORD=1`:
+  layouts 246 s, the project's five checks pass, `ofe_strip-func` and
+  `ofe_strip-shift` SIGNOFF PASS (about 31 minutes each, side by side),
+  `ofe_top-func` on r27 SIGNOFF FAIL on a port with no buffer
+  (`m_post_tready`) and setup 0.3 ps short at SS on a prior-stream input,
+  where the flow read +11.0 ps; the run was stopped there. Its figures
+  were not committed. r29 (5052926) fixes both.
+- r29's own sign-off runs: VERIFYTEXT
+
+Still to do for 1.1: one `make signoff` with `SIGNOFF_RECORD=1` from a clean
+checkout, whose `runs/signoff.csv` is committed; the release run without it
+(record compared); `make handoff`, the IR maps and the integration notes from
+the release run; `VERSION` 1.1. At the record run's step times a whole `make
+signoff` with one sign-off run at a time takes about 3 h 15 min, so these two
+runs do not fit in one working session.
+
+What `make signoff` needs: 15 cores and the machine's 47 GB, no swap. Each
+sign-off run has the machine to itself, the project's checks beside the
+partition's functional run. Measured in the record run: the partition's two
+runs side by side with the project's checks took the machine past 47 GB
+(swap switched on as a guard, 3.1 GB used), and the top's functional run
+alone on 12 cores peaked at 26.1 GB; the schedule of one run at a time has
+not yet been measured in a whole run.
 
 ## Release 1.0
 
@@ -129,19 +225,40 @@ Open, and not checked:
 - The top's static drop counts each copy's current at the centre of each of
   its M6 supply pins; the drop along those pins is counted in the copy's own
   run.
-- The top's levels check reads the partition's report that it finds under
-  `build/signoff`; in the release run both top variants read the shift
-  run's, and both partition runs passed.
+- In 1.0 the top's levels check read the partition's report that it found
+  under `build/signoff`; in its release run both top variants read the
+  shift run's, and both partition runs passed. From 1.1 each top variant
+  reads its own variant's run (G1).
 - The memories are black boxes with a typical timing view and the limits'
   power; scan capture has no simulated pattern (`doc/scan.rst`).
-- `doc/plan.rst`'s size by unit is from r16 and r17; r18 differs from r17 in
-  one buffer's size.
-- Measured and not adopted (`runs/m01_scan_hold_cells.rst`): scan chains
-  re-stitched in clock-tree leaf order would halve the partition's hold
-  buffers at the tree stage (4,951 to 2,413), delay cells would save 1,110
-  more; adopting either needs a new partition layout and sign-off.
+- `doc/plan.rst`'s size by unit is from the layouts of 1.1 (r23, r29), not
+  from a signed-off run.
+- The chains in clock-tree order and the delay cells, measured in m01
+  (`runs/m01_scan_hold_cells.rst`), are adopted in the partition for 1.1;
+  the top's own four chains stay stitched by location (the upper bound of
+  the saving is r18's 915 hold cells on its hops), and its hold repair
+  keeps to buffers.
+- drc at both levels notes markers in 11 to 13 rules that sign-off does not
+  judge; their counts by rule and the structures that draw them are in
+  `runs/r23_hold_cells.rst`. The top's `V7.M8.AUX.2` (605,696 markers)
+  comes from every V7 cut of its M7 to M8 via arrays: no V7 of this kit can
+  meet the rule, the kit's own `VIA78` included. The drawing was not
+  changed.
 
 Noticed and left alone:
+
+- The flow's timing and sign-off's can choose different registers as the
+  port reference (`at_mean_arrival` picks the register nearest the mean
+  arrival on each tool's own extraction); for r27 the two stood 7.3 ps
+  apart in the tree. r29 covers it with setup margin on the input
+  registers; the flow does not read sign-off's choice.
+- The capture-mode setup stage (`flow/ofe_top/testsetup.tcl`) times SS
+  alone, so its sizing cannot see hold at FF (r28 broke a scan hop's hold
+  by 2.4 ps with a margin of 25 ps); at its margin of 10 ps it sized nothing
+  in r29.
+- Several flow procedures walk a net to its driver in the same few lines
+  (`flow/lib/scan.tcl`, `flow/lib/restitch.tcl`); a shared helper would
+  change the layout scripts' hashes and was left for a later layout change.
 
 - The flow's make rules hash `flow/flow.mk` into the synthesis stage, so an
   edit anywhere in that file makes every stage of the partition due again.
