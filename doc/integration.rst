@@ -1,6 +1,11 @@
 Integration notes
 =================
 
+These notes describe release 1.0 (commit 6d23ea8). Release 1.1, in
+progress, keeps the outline, the pins, the grid and the clocks and changes
+the cells inside both levels (``runs/r23_hold_cells.rst``); its figures
+replace those below once its release run has passed.
+
 ``ofe_top`` is a hard block of 670.032 by 361.26 um (layout r18, rebuilt
 by the release run of ``make signoff`` at commit 6d23ea8). Its four copies
 of ``ofe_strip`` stand in a row across the upper two thirds, and the top's
