@@ -55,10 +55,14 @@ run                                              commit     level      stage rea
 :doc:`r26 <r23_hold_cells>`                      (1)        top        routed ECO          10.6      0         3.9 FF
 :doc:`r27 <r23_hold_cells>`                      8cac749    top        routed ECO          11.0      0         10.2 FF    0         0      3,994
 :doc:`r23 <r23_hold_cells>`                      8cac749    partition  sign-off (whole)    13.6      0         12.3 FF    0         0      11,542
+:doc:`r29 <r23_hold_cells>`                      5052926    top        routed ECO          15.2      0         9.9 FF     0                3,837
+:doc:`r29 <r23_hold_cells>`                      5052926    top        sign-off (whole)    11.2      0         1.3 FF     0         0      3,837
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
 
 (1) r25 and r26 ran from working trees between 4f8acd6 and 8cac749; 8cac749
 holds both of their flow changes and r27's. Empty cells were not read.
+r29's sign-off row is its two top runs without the record comparison,
+which failed against figures of r27 (see the record).
 
 Measurements that changed no layout are recorded apart:
 :doc:`m01 <m01_scan_hold_cells>` measured at the partition's clock-tree
@@ -80,7 +84,12 @@ run                            commit     started (UTC)         wall      strip 
                                                                                      (record)                          ps), the other four pass
 :doc:`second <r18_release>`    5f870d2    2026-12-22 15:50      2 h 06    PASS       PASS       PASS (1)   PASS       all five pass
 :doc:`release <r18_release>`   6d23ea8    2026-12-22 17:56      1 h 49    PASS       PASS       PASS       PASS       all five pass
+:doc:`record <r23_hold_cells>` 8cac749    2026-12-22 23:42      stopped   PASS       PASS       FAIL (2)   stopped    five pass; check-levels found no
+                                                                                                                shift report
 =============================  =========  ====================  ========  =========  =========  =========  =========  ==================================
 
 (1) The copies counted at the partition's shift power in the top's
 functional drop; see the record.
+
+(2) r27: a port without buffer and setup 0.3 ps short at SS; the record
+run was stopped after it and r29 replaces r27.

@@ -221,29 +221,36 @@ Sign-off's drc runs the kit's deck on a sample of 10 um windows (84 of 416 in
 the partition, 504 of 2,516 at the top) and judges none of these rules. The
 counts of the record run:
 
-=====================  ===========  ===========
-rule                   partition    top (r27)
-                       (r23, 84     (504
-                       windows)     windows)
-=====================  ===========  ===========
-V7.M8.AUX.2                         605,696
-V4.M5.AUX.2            10,812       57,446
-V2.M3.AUX.2            5,317        25,421
-V5.M6.AUX.2            3,106        23,878
-V6.M7.AUX.2                         23,108
-M1.S.2                 6,015        14,700
-LIG.S.4-5              5,972        14,232
-M4.S.5                 608          3,858
-M5.S.5                 58           900
-LIG.LISD.S.7           52           136
-V0.S.1                 44           81
-M4.S.3                 32           69
-M4.S.4                 4            27
-total                  32,020       769,552
-=====================  ===========  ===========
+=====================  ===========  ===========  ===========
+rule                   partition    top (r27)    top (r29)
+                       (r23, 84     (504         (504
+                       windows)     windows)     windows)
+=====================  ===========  ===========  ===========
+V7.M8.AUX.2                         605,696      605,728
+V4.M5.AUX.2            10,812       57,446       57,638
+V2.M3.AUX.2            5,317        25,421       25,584
+V5.M6.AUX.2            3,106        23,878       24,025
+V6.M7.AUX.2                         23,108       23,116
+M1.S.2                 6,015        14,700       14,611
+LIG.S.4-5              5,972        14,232       14,155
+M4.S.5                 608          3,858        3,647
+M5.S.5                 58           900          752
+LIG.LISD.S.7           52           136          136
+V0.S.1                 44           81           81
+M4.S.3                 32           69           74
+M4.S.4                 4            27           32
+GATE.S.1                                         11
+total                  32,020       769,552      769,601
+=====================  ===========  ===========  ===========
 
 ``GATE.S.1``, which 1.0's top showed 22 times, does not appear on r27's
-sampled windows. Per window the top's markers other than ``V7.M8.AUX.2``
+sampled windows; on r29's its 11 markers lie at one place, x 21.10 to 21.19
+um, y 105.55 to 105.86 um, under copy 0, where a tie cell that repair added
+for a copy input (``u_strip0_4841``, ``TIELOx1``) stands mirrored (``S``) in
+a row of ``FS`` cells beside a ``FILLERxp5``. Its mirrored poly does not
+keep the 54 nm pitch with its neighbour; the placement does not bar the
+mirrored orientation. Not changed (the rule is not judged; the fix belongs
+to the next layout change). Per window the top's markers other than ``V7.M8.AUX.2``
 (325) are fewer than the partition's (381); ``V7.M8.AUX.2`` alone makes the
 top's count four times the partition's. What draws them:
 
@@ -262,3 +269,37 @@ top's count four times the partition's. What draws them:
   not reach the M7 straps; fewer cuts an array would lower the count and
   raise the drop. Nothing the project's flow adds draws a class that its
   partition does not show, apart from the layers that only the top uses.
+
+Sign-off of r29 (5052926)
+-------------------------
+
+After the record run, r29 was rebuilt in the record run's clone (netlist
+prefix a986a6a0b6b6, the same as the working build) and both top variants
+were signed off side by side on 7 cores each, without ``--record``, against
+the partition reports of the record run (r23, PASS). Swap stayed on as a
+guard; the run peaked at 43.1 GB in use with 0.7 GB of swap.
+
+* ``ofe_top-func`` and ``ofe_top-shift``: every check passed but ``record``
+  (29 passed each). The record check compared with that clone's
+  ``runs/signoff.csv``, which held the record run's r27 figures for the
+  top's func variant and 1.0's for its shift variant: cell area (3,309.7
+  against 3,466.3 and 3,452.3 um2) and the shift power (76.98 against
+  78.65 mW) lie outside its 2% bands. The next record run writes r29's.
+* ``port_buffers`` passes; setup at SS +11.2 ps (func and capture, on
+  ``u_regs.control[0]`` to ``u_frame.cfg_frame_height[5]``); hold at FF
+  +1.3 ps, on ``s_prior_tdata[14]`` to its input register, in every mode.
+* Power 334.85 mW in func (1.0: 335.9 mW), each copy at the 69.97 mW of the
+  partition's own func run; 76.98 mW in shift (1.0: 78.65 mW). Static drop
+  9.71 mV (1.542%) in func, 2.33 mV (0.370%) in shift.
+* ``scripts/check_levels.py``: each top variant read its own variant's
+  partition report.
+* Excerpts: ``runs/excerpts/r29_verify_top_*.txt``.
+
+Moved against 1.0: the top's hold at FF, from +5.7 ps to +1.3 ps, on the
+prior stream's inputs. The extra setup margin on the input registers made
+the routed repair take hold padding off those paths; sign-off's port
+reference and the flow's are chosen apart (above), so the flow's +9.9 ps of
+hold there reads +1.3 ps at sign-off. The top's setup at SS moved from
++12.9 ps to +11.2 ps (a register-to-register path). Both are open: the
+prior-input window has to be set with the reference that sign-off picks at
+each corner before the next record run.

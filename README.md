@@ -21,8 +21,9 @@ not signed off** (section Release 1.1). This commit builds its layouts: the
 partition r23, whose scan chains are stitched again in clock-tree order
 after the tree and whose hold repair may use the library's delay cells, and
 the top r29 on it. The partition r23 passed sign-off in both variants in
-the record run of commit 8cac749; the top r29 is the fix of that run's
-top failure, and its own sign-off runs are reported below. `VERSION` still
+the record run of commit 8cac749; the top r29, the fix of that run's
+top failure, passed every check of both top variants in runs of its own
+but the record comparison, and holds at FF by only +1.3 ps (below). `VERSION` still
 reads 1.0.
 
 The specification is in `doc/` (start with `doc/plan.rst`), the runs in
@@ -112,16 +113,16 @@ length and overflow are counted by `make layout-figures`.
 |---|---|---|---|---|
 | hold cells, all | 6,661 (520 um2) | 2,430 (160 um2) | 7,652 (624 um2) | 6,153 (491 um2) |
 | hold cells on scan hops | 4,312 | 103 | 915 | 878 |
-| placed cells (sign-off) | 70,433 | 66,247 | 24,535 | TOPPLACED |
-| cell area (sign-off) | 11,778 um2 | 11,407 um2 | 3,452 um2 | TOPAREA |
+| placed cells (sign-off) | 70,433 | 66,247 | 24,535 | 22,664 (sign-off) |
+| cell area (sign-off) | 11,778 um2 | 11,407 um2 | 3,452 um2 | 3,310 um2 (sign-off) |
 | routed wire length | 419,150 um | 432,203 um | 503,402 um | 493,836 um |
 | global route overflow | 0 | 0 | 0 | 0 |
-| setup WNS at SS (sign-off) | +11.9 ps | +13.6 ps | +12.9 ps | TOPSETUP |
-| hold WNS at FF (sign-off) | +9.3 ps | +12.3 ps | +5.7 ps | TOPHOLD |
-| power, func, at SS | 70.20 mW | 69.97 mW | 335.9 mW | TOPPOWERF |
-| power, shift | 17.15 mW | 16.77 mW | 78.6 mW | TOPPOWERS |
-| static drop, func (VDD) | 2.29 mV (0.363%) | 2.29 mV (0.363%) | 9.75 mV (1.548%) | TOPDROPF |
-| static drop, shift (VDD) | 0.52 mV (0.083%) | 0.51 mV (0.080%) | 2.39 mV (0.379%) | TOPDROPS |
+| setup WNS at SS (sign-off) | +11.9 ps | +13.6 ps | +12.9 ps | +11.2 ps (sign-off) |
+| hold WNS at FF (sign-off) | +9.3 ps | +12.3 ps | +5.7 ps | +1.3 ps (sign-off), prior-stream inputs |
+| power, func, at SS | 70.20 mW | 69.97 mW | 335.9 mW | 334.85 mW (sign-off) |
+| power, shift | 17.15 mW | 16.77 mW | 78.6 mW | 76.98 mW (sign-off) |
+| static drop, func (VDD) | 2.29 mV (0.363%) | 2.29 mV (0.363%) | 9.75 mV (1.548%) | 9.71 mV (1.542%) (sign-off) |
+| static drop, shift (VDD) | 0.52 mV (0.083%) | 0.51 mV (0.080%) | 2.39 mV (0.379%) | 2.33 mV (0.370%) (sign-off) |
 
 The job's targets: routed hold cells in the partition at most 3,330 (2,430)
 and fewer than 500 on scan hops (103): met. The partition's functional
@@ -129,7 +130,7 @@ power below 70.2 mW: met by 0.24 mW (69.97 mW). The scan-input nets are
 longer (half-perimeter 99.5 mm against 76.2 mm in r12), and the flops' QN
 outputs that drive them toggle with the data; that is a likely reason the
 saving is small, not measured apart. The
-top's below 335.9 mW: TOPPOWERTARGET. The partition's static drop in func
+top's below 335.9 mW: met by 1.1 mW (334.85 mW, sign-off of r29, with each copy at the partition's own 69.97 mW). The partition's static drop in func
 is unchanged to the digit: its worst point is a memory's pin, whose power
 is the limits' figure.
 
@@ -142,7 +143,23 @@ Runs of `make signoff` for 1.1 (`runs/r23_hold_cells.rst`):
   (`m_post_tready`) and setup 0.3 ps short at SS on a prior-stream input,
   where the flow read +11.0 ps; the run was stopped there. Its figures
   were not committed. r29 (5052926) fixes both.
-- r29's own sign-off runs: VERIFYTEXT
+- r29's own sign-off runs, both top variants side by side on 7 cores each
+  without `--record`, in the record run's clone against its partition
+  reports (2026-12-23 01:47 to 02:55 UTC, swap on as a guard, peak 43.1 GB
+  with 0.7 GB of swap): every check passed but `record` in both, which
+  compared with that clone's `runs/signoff.csv` (r27's and 1.0's top
+  figures; r29's cell area and shift power lie outside its 2% bands). The
+  port buffer and the prior-stream setup pass; `check_levels.py` passes.
+  Excerpts: `runs/excerpts/r29_verify_top_*.txt`.
+
+Margins that moved against 1.0, and why (both open): the top's hold at FF,
++5.7 to +1.3 ps, on the prior stream's inputs, since the setup margin that
+r29 gives their registers made the routed repair take hold padding off
+them, and sign-off's port reference register stands apart from the flow's
+(`runs/r23_hold_cells.rst`); the top's setup at SS, +12.9 to +11.2 ps, on a
+register path. The prior-input window has to be set against the reference
+that sign-off picks at each corner before the next record run. The
+partition's margins all improved or held.
 
 Still to do for 1.1: one `make signoff` with `SIGNOFF_RECORD=1` from a clean
 checkout, whose `runs/signoff.csv` is committed; the release run without it
