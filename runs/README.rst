@@ -84,8 +84,8 @@ run                            commit     started (UTC)         wall      strip 
                                                                                      (record)                          ps), the other four pass
 :doc:`second <r18_release>`    5f870d2    2026-12-22 15:50      2 h 06    PASS       PASS       PASS (1)   PASS       all five pass
 :doc:`release <r18_release>`   6d23ea8    2026-12-22 17:56      1 h 49    PASS       PASS       PASS       PASS       all five pass
-:doc:`record <r23_hold_cells>` 8cac749    2026-12-22 23:42      stopped   PASS       PASS       FAIL (2)   stopped    five pass; check-levels found no
-                                                                                                                shift report
+:doc:`rec. <r23_hold_cells>`   8cac749    2026-12-22 23:42      stopped   PASS       PASS       FAIL (2)   stopped    five pass; check-levels found no
+                                                                                                                       shift report
 =============================  =========  ====================  ========  =========  =========  =========  =========  ==================================
 
 (1) The copies counted at the partition's shift power in the top's
