@@ -161,6 +161,9 @@ register path. The prior-input window has to be set against the reference
 that sign-off picks at each corner before the next record run. The
 partition's margins all improved or held.
 
+`signoff/pending` holds three rows of the project's own for these open
+items (keys `release-1.1:*`); they let no sign-off check through.
+
 Still to do for 1.1: one `make signoff` with `SIGNOFF_RECORD=1` from a clean
 checkout, whose `runs/signoff.csv` is committed; the release run without it
 (record compared); `make handoff`, the IR maps and the integration notes from
