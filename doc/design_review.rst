@@ -184,8 +184,9 @@ Review of release 1.0, and the hold-cell work of 1.1
 
 A run of ``make signoff`` from a clean checkout of release 1.0 (d15ba3c), on
 a machine of the same kind, rebuilt both layouts to the bit and agreed with
-every figure of the README. Its findings, G1 to G4, and G5, found while the
-partition's chains were stitched in clock-tree leaf order for 1.1.
+every figure of the README. Its findings, G1 to G4, and G5 to G7, found
+while the partition's chains were stitched in clock-tree leaf order for 1.1
+and the top's port margins were restored.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +222,16 @@ partition's chains were stitched in clock-tree leaf order for 1.1.
      - Found by sign-off's equivalence check on the first partition with re-stitched chains (r19): 8 registers' next states differed from synthesis. The re-stitch walked back from each scan output through buffers and inverters to the last flop and moved the input of the cell nearest it; repair had hung ``scan_out`` on an inverter that also fed the flop's own hold path (``u_scatter.pin_beat[104]``), so that inverter's input went to another flop
      - The walk passes a buffer or inverter only while its output drives nothing but the way to the port, and moves the pin on the first net that other logic shares (``flow/lib/restitch.tcl``); r23 passes equivalence
      - sign-off ``equiv`` of the partition (compares the routed netlist with synthesis, scan enable at 0)
+   * - G6
+     - high
+     - The SDC picks each port's reference register (``at_mean_arrival``) when it is read. Every top stage read it before any wire was routed or read, so the routed repair (r29) counted ``core_clk``'s inputs from ``u_postmerge.out_data[100]``, a register behind the output stage's clock gate whose clock arrives 9.5 to 10.9 ps later at FF, on routed wires, than the registers next to the routed mean. Sign-off, which picks on its own extraction, read the prior stream's inputs at +1.3 ps at FF where the flow read +9.9 ps. The per-corner timing (``make timing-top``) read the SPEF after the SDC as well, so its figures did not predict these ports either
+     - The routed repair extracts after detailed routing, finds the stage's reference (``port_reference``) and gives the registers behind each clock's data inputs the gap to the earliest (hold, FF) and latest (setup, SS) register within 2 ps of the routed mean as more uncertainty (``reference_spread``, ``flow/ofe_top/steps.tcl``); ``flow/ofe_top/corner.tcl`` reads the SPEF before the SDC and again after it. On r29's final layout it then read the prior inputs' hold at FF as +1.37 ps, sign-off +1.28 ps
+     - sign-off ``slack`` of the top (r30, r31; run record of 1.1)
+   * - G7
+     - medium
+     - ``flow/ofe_top/steps.tcl``, which the top's clock-tree, route, ECO and capture-setup stages source, was in no stage's input hash, so an edit to it left every top stage standing
+     - ``flow/top.mk`` hashes it with the other inputs of the stages after placement
+     - the top's rebuild of r30 from the clock-tree stage on
 
 Review of the copy status registers
 -----------------------------------

@@ -1,7 +1,7 @@
 # clock tree, routing and layout of the top
 .PHONY: cts-top testhold-top grt-top route-top eco-top testsetup-top final-top timing-top
 
-TOP_ROUTE_INPUTS := $(FLOW_SCRIPTS) $(TOP_TOOL_SCRIPTS) flow/ofe_top/setup.tcl $(wildcard constraints/ofe_top.*) \
+TOP_ROUTE_INPUTS := $(FLOW_SCRIPTS) $(TOP_TOOL_SCRIPTS) flow/ofe_top/setup.tcl flow/ofe_top/steps.tcl $(wildcard constraints/ofe_top.*) \
 	$(EXTRA_LEFS_ofe_top) $(EXTRA_LIBS_ofe_top) $(STRIP_VIEWS)/ofe_strip_FF.lib
 TOP_ROUTE_CONTENT := $(CELL_LEFS) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -8,6 +8,10 @@ set corner $::env(CORNER)
 
 read_libraries
 read_db $::env(PREVIOUS)
+# The ports' reference registers are picked when the SDC is read, so the
+# routed wires are read first, as sign-off has them; once more after the
+# SDC, whose loads the first reading does not see.
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]

@@ -38,9 +38,12 @@ set copy_hold_uncertainty 40
 # flat timing reads a copy's own paths 4 to 6 ps worse than its view.
 set copy_output_hold_uncertainty 15
 
-# Registers behind the data inputs get this much more setup margin on
-# routed wires (route.tcl).
-set input_setup_uncertainty 15
+# Registers behind the data inputs take, in the routed repair (route.tcl),
+# the gap between the stage's own port reference register and any register
+# whose midway clock arrival lies within this many ps of the routed mean at
+# both corners. Sign-off's pick in r29 (u_priordist.done0[2] at FF) stood
+# 0.8 ps from the flow's routed mean.
+set reference_window 2
 
 # The memories' clock pins get this much more hold margin on routed wires.
 set memory_routed_hold_uncertainty 8

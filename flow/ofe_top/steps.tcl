@@ -123,9 +123,20 @@ proc hold_margin_between_clocks {value} {
     set_clock_uncertainty -hold $value -from [get_clocks axil_clk] -to [get_clocks core_clk]
 }
 
+# setup uncertainty on the paths between the core and register port clocks
+proc setup_margin_between_clocks {value} {
+    set_clock_uncertainty -setup $value -from [get_clocks core_clk] -to [get_clocks axil_clk]
+    set_clock_uncertainty -setup $value -from [get_clocks axil_clk] -to [get_clocks core_clk]
+}
+
 proc drop_margin_between_clocks {} {
     unset_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks axil_clk]
     unset_clock_uncertainty -hold -from [get_clocks axil_clk] -to [get_clocks core_clk]
+}
+
+proc drop_setup_margin_between_clocks {} {
+    unset_clock_uncertainty -setup -from [get_clocks core_clk] -to [get_clocks axil_clk]
+    unset_clock_uncertainty -setup -from [get_clocks axil_clk] -to [get_clocks core_clk]
 }
 
 # Hold repair buffers a head or tail flop's data input alone, as its scan
@@ -144,4 +155,100 @@ proc join_scan_hop_inputs {} {
     }
     puts "scan: [expr {[llength $touched] / 2}] head and tail flops take their scan input behind their data input's hold buffer"
     return $touched
+}
+
+# early and late arrival of a clock's rising edge at a pin, at one corner
+proc clock_arrival_at {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin] at $corner"
+    }
+    return [list $early $late]
+}
+
+# A port's delay counts from one register whose clock arrives at the mean
+# (the SDC's at_mean_arrival): early for hold, late for setup, with no
+# reconvergence credit. The SDC picks it when it is read, on the wires the
+# session has then; sign-off picks its own on its extraction of the routed
+# layout, where many registers stand within a picosecond of the mean, their
+# early and late arrivals spread wider than their midway ones. This returns
+# how much earlier at the hold corner and how much later at the setup corner
+# than the given reference register any register may stand whose midway
+# arrival lies within the window of the mean at every corner, on the wires
+# the session has now.
+proc reference_spread {clock reference window hold_corner setup_corner} {
+    set corners [list $hold_corner $setup_corner]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        set gate 0
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $out]} { set gate 1 }
+        }
+        if {$gate} continue
+        foreach corner $corners {
+            dict set arrivals [get_full_name $pin] $corner [clock_arrival_at $pin $clock $corner]
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "$clock reaches no register"
+    }
+    foreach corner $corners {
+        set sum 0.0
+        dict for {name times} $arrivals {
+            lassign [dict get $times $corner] early late
+            set sum [expr {$sum + ($early + $late) / 2.0}]
+        }
+        set means($corner) [expr {$sum / [dict size $arrivals]}]
+    }
+    set count 0
+    set earliest {}
+    set latest {}
+    dict for {name times} $arrivals {
+        set off 0.0
+        foreach corner $corners {
+            lassign [dict get $times $corner] early late
+            set off [expr {max($off, abs(($early + $late) / 2.0 - $means($corner)))}]
+        }
+        if {$off > $window} continue
+        incr count
+        set early [lindex [dict get $times $hold_corner] 0]
+        set late [lindex [dict get $times $setup_corner] 1]
+        if {$earliest eq "" || $early < $earliest} { set earliest $early }
+        if {$latest eq "" || $late > $latest} { set latest $late }
+    }
+    if {$count == 0} {
+        error "no register of $clock within $window of its mean arrival"
+    }
+    set own_early [lindex [clock_arrival_at $reference $clock $hold_corner] 0]
+    set own_late [lindex [clock_arrival_at $reference $clock $setup_corner] 1]
+    set hold [expr {max(0.0, $own_early - $earliest)}]
+    set setup [expr {max(0.0, $latest - $own_late)}]
+    puts [format "reference %s: %s, early %.1f at %s, late %.1f at %s; %d registers within %.1f of the mean: earliest %.1f, latest %.1f; hold %.1f, setup %.1f" \
+        $clock [get_full_name $reference] $own_early $hold_corner $own_late $setup_corner \
+        $count $window $earliest $latest $hold $setup]
+    return [list $hold $setup]
+}
+
+# the register that a port's maximum input delay counts from, as the
+# session's constraints hold it (written out, since no query returns it)
+proc port_reference {port} {
+    set file [file join $::env(STAGE_DIR) references.sdc]
+    write_sdc $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set tail "\[get_ports {$port}\]"
+    set head "-reference_pin \[get_pins \{"
+    foreach line $lines {
+        if {![string match "set_input_delay *" $line] || ![string match "* -max *" $line]} continue
+        if {[string first $tail $line] < 0} continue
+        set at [string first $head $line]
+        if {$at < 0} continue
+        set start [expr {$at + [string length $head]}]
+        set end [string first "\}\]" $line $start]
+        return [get_pins [string range $line $start [expr {$end - 1}]]]
+    }
+    error "no input delay with a reference register on $port in $file"
 }
