@@ -57,12 +57,22 @@ run                                              commit     level      stage rea
 :doc:`r23 <r23_hold_cells>`                      8cac749    partition  sign-off (whole)    13.6      0         12.3 FF    0         0      11,542
 :doc:`r29 <r23_hold_cells>`                      5052926    top        routed ECO          15.2      0         9.9 FF     0                3,837
 :doc:`r29 <r23_hold_cells>`                      5052926    top        sign-off (whole)    11.2      0         1.3 FF     0         0      3,837
+:doc:`r30 <r23_hold_cells>`                      (3)        top        routed ECO          21.0      0         11.6 FF    0         0
+:doc:`r30 <r23_hold_cells>`                      (3)        top        sign-off (slack)    23.5      0         4.9 FF
+:doc:`r31 <r23_hold_cells>`                      2ef6c15    top        routed ECO          15.9      0         11.6 FF    0         0      3,871
+:doc:`r31 <r23_hold_cells>`                      2ef6c15    top        sign-off (slack)    18.4      0         6.2 FF                      3,871
 ===============================================  =========  =========  ==================  ========  ========  =========  ========  =====  ==========
 
 (1) r25 and r26 ran from working trees between 4f8acd6 and 8cac749; 8cac749
 holds both of their flow changes and r27's. Empty cells were not read.
 r29's sign-off row is its two top runs without the record comparison,
 which failed against figures of r27 (see the record).
+
+(3) r30 ran from a working tree between 4eed04f and 2ef6c15 (the routed
+repair's setup margin raised to 20 ps for every path); 2ef6c15 holds r31.
+The sign-off (slack) rows are runs of sign-off's slack check alone (with
+clocks and electrical for r30, power apart), on the per-corner extraction
+of their own layouts; their hold is at FF.
 
 Measurements that changed no layout are recorded apart:
 :doc:`m01 <m01_scan_hold_cells>` measured at the partition's clock-tree

@@ -300,6 +300,63 @@ prior stream's inputs. The extra setup margin on the input registers made
 the routed repair take hold padding off those paths; sign-off's port
 reference and the flow's are chosen apart (above), so the flow's +9.9 ps of
 hold there reads +1.3 ps at sign-off. The top's setup at SS moved from
-+12.9 ps to +11.2 ps (a register-to-register path). Both are open: the
-prior-input window has to be set with the reference that sign-off picks at
-each corner before the next record run.
++12.9 ps to +11.2 ps (a register-to-register path). r30 and r31 (below)
+found the cause of the first and restored both.
+
+r30 and r31: the port reference register
+----------------------------------------
+
+Cause. The SDC picks each port's reference register when it is read
+(``at_mean_arrival``: the register whose clock arrives nearest the mean).
+Every top stage read the SDC before any wire was routed or read, so the
+routed repair of r29 counted ``core_clk``'s inputs from
+``u_postmerge.out_data[100]``, a register behind the output stage's clock
+gate. On routed wires its clock arrives at 349.5 ps (early, FF), where the
+registers within 2 ps of the routed mean arrive from 338.6 ps; sign-off,
+which picks on its own extraction, took ``u_priordist.done0[2]`` at
+341.4 ps. Read with the SPEF before the SDC (as ``make timing-top`` now
+does), the flow's timer read the prior inputs' hold at FF on r29 as
++1.37 ps, sign-off +1.28 ps. The same session read r29's worst setup path
+(``u_regs.control[0]`` to ``u_frame.cfg_frame_height[5]``, axil_clk into
+core_clk) at +17.9 ps on the flow's extraction and at +11.0 ps on
+sign-off's SPEF: on that path the gap is extraction, 6.9 ps. (Finding G6
+in doc/design_review.rst; G7: ``flow/ofe_top/steps.tcl`` was in no stage's
+input hash.)
+
+Fix (``flow/ofe_top/route.tcl``, ``reference_spread`` and
+``port_reference`` in ``flow/ofe_top/steps.tcl``). After detailed routing
+the stage extracts, reads which register its own constraints count each
+clock's inputs from, and gives the registers behind that clock's data
+inputs the gap to the earliest (FF) and latest (SS) register within 2 ps of
+the routed mean as more hold and setup uncertainty in the routed repair:
+10.9 ps of hold for ``core_clk`` (the stale reference is later at SS than
+any, so no setup), 1.2 ps for ``axil_clk``.
+
+==========  ===============================  ========  =========  ==========  ==========  ==========
+run         routed repair                    hold      on hops    flow SS /   sign-off    power
+                                             cells                FF (ps)     SS / FF     func (mW)
+==========  ===============================  ========  =========  ==========  ==========  ==========
+r29         inputs +15 ps setup              6,153     878        15.2 / 9.9  11.2 / 1.3  334.85
+r30         reference gap; setup margin      6,567     989        25.0 / 5.7  23.5 / 4.9  334.89
+            20 ps for every path
+r31         reference gap; inputs +5 ps      6,582     984        15.9 / 6.4  18.4 / 6.2  334.88
+            setup guard; axil_clk to
+            core_clk +10 ps setup
+==========  ===============================  ========  =========  ==========  ==========  ==========
+
+The flow figures of r30 and r31 are ``make timing-top`` (one corner a
+session, SPEF before SDC); r29's are the routed stage's. r30 raised the
+routed repair's setup margin from 10 to 20 ps for every path to cover the
+crossing path's extraction gap: setup at SS came to +23.5 ps, but hold
+repair stopped one buffer short on four prior-stream inputs (sign-off +4.9 ps
+at FF on ``pin_data[20]``, whose setup at SS read +51.9 ps): the repair
+keeps the setup margin, and one more buffer there costs about 25 ps at SS
+against 11.5 ps at FF. r31 keeps the margin at 10 ps and adds 10 ps of setup
+uncertainty only between ``axil_clk`` and ``core_clk``, and a 5 ps setup
+guard on the input registers (sign-off read r30's worst prior input,
+``pin_data[63]``, 2.7 ps below the flow). Sign-off of r31's slack (54 of 54
+items pass): setup +18.4 ps at SS on ``s_prior_tdata[67]``, hold +6.2 ps at
+FF on ``s_prior_tdata[49]``, the worst over every mode and corner; 1.0
+held +12.9 and +5.7 ps. The
+power check alone read 334.88 mW. r31's cell area (flow) is 3,871 um2,
+34 um2 over r29, from 429 more hold cells.
