@@ -375,7 +375,7 @@ Size
 ----
 
 The sizes are measured on the layouts of release 1.1, the partition of r23
-(commit 8cac749) and the top of r29 (commit 5052926,
+(commit 8cac749) and the top of r31 (commit 2ef6c15,
 :doc:`../runs/r23_hold_cells`), each
 from its synthesized netlist and its routed DEF (``make unit-sizes``). Synthesis keeps
 a unit's name only on registers and clock gates, so every other cell is
@@ -470,26 +470,26 @@ unit that drives it.
 top, unit          registers  synthesis   um2        placed      um2        hold
                               cells                  cells                  cells
 =================  =========  ==========  =========  ==========  =========  =======
-u_postmerge        1,336      3,319       597        4,389       793        1,265
-u_frame            1,007      2,262       404        2,338       490        1,990
-u_priordist        843        1,541       316        2,178       438        306
-u_rowdist          843        1,636       324        2,097       436        173
-u_regs             160        611         92         721         111        209
+u_postmerge        1,336      3,319       597        4,388       793        1,414
+u_frame            1,007      2,262       404        2,334       489        2,190
+u_priordist        843        1,541       316        2,174       438        293
+u_rowdist          843        1,636       324        2,100       436        174
+u_regs             160        611         92         721         111        214
 u_copy_status      148        738         95         813         112        24
-u_xrelay01 to 23   336        348         99         349         124        797
-u_scan_hop0 to 3   56         112         19         325         61         113
+u_xrelay01 to 23   336        348         99         349         124        796
+u_scan_hop0 to 3   56         112         19         325         61         122
 u_reset            17         32          6          42          8          7
 u_clock_mux1 to 3             7           1          30          5
-copy ports                    1,478       65         2,603       165        1,254
+copy ports                    1,478       65         2,595       165        1,333
 clock tree                                           264         45
 scan enable tree                                     231         25
 ties, scan chains                                    131         6          15
 taps                                                 18,080      527
-total              4,746      12,084      2,018      34,591      3,346      6,153
+total              4,746      12,084      2,018      34,577      3,346      6,582
 =================  =========  ==========  =========  ==========  =========  =======
 
-With its hold buffers the top has 40,744 placed cells of its own in
-3,837 um2, with six memories and the four copies. Copy ports are the
+With its hold buffers the top has 41,159 placed cells of its own in
+3,871 um2, with six memories and the four copies. Copy ports are the
 inverters and buffers between the top's registers and the copies' pins. The
 top's units are mostly 128-bit registers. Each distributor keeps an output
 word for each copy and two words read from its memories (768 of its 843

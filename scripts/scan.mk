@@ -6,7 +6,7 @@
 # Each label is run, commit and the netlist's sha256 prefix. The write step
 # fails on any other netlist, so a new layout needs a new label here.
 SCAN_STRIP_LAYOUT ?= r23 8cac749 991ef56637ee
-SCAN_TOP_LAYOUT ?= r29 5052926 a986a6a0b6b6
+SCAN_TOP_LAYOUT ?= r31 2ef6c15 c1d96d140ae7
 SCAN_STRIP_NETLIST ?= build/ofe_strip/final/ofe_strip.v
 SCAN_TOP_NETLIST ?= build/ofe_top/final/ofe_top.v
 SCAN_CHAIN_FILE ?= doc/scan_chains.csv
