@@ -78,7 +78,11 @@ Measurements that changed no layout are recorded apart:
 :doc:`m01 <m01_scan_hold_cells>` measured at the partition's clock-tree
 stage what chains stitched in clock-tree leaf order, or delay cells in place
 of hold buffers, would save (half the hold buffers for the first); neither
-was adopted.
+was adopted then (both were in 1.1's partition, r23).
+:doc:`m02 <m02_top_scan_order>` carried the same re-stitch through the
+top's whole flow on r31 (773f873): 709 fewer hold cells, 208 instead of 984
+on hops, but 344 more cells and 6 um2 less cell area in all, as setup and
+design repair added buffers; not adopted.
 
 Runs of ``make signoff``
 ------------------------
