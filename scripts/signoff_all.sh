@@ -170,14 +170,17 @@ own_checks() {
 # of about 3 GB each), and in 1.0 the top's two variants side by side
 # peaked at 44.1 GB with swap in use (sign-off's own process holds up to
 # about 19 GB in a top run). So each sign-off run has the machine to itself,
-# but for the project's checks (about 7 GB) beside the first.
+# but for the project's checks (about 7 GB) beside the first. The partition's
+# shift run, alone, takes the top's job count: in the record run of 773f873
+# it ran on 7 jobs with 8 cores idle for most of its 74 minutes, and peaked
+# at 21.8 GB in use.
 #
 # The partition goes first: each top variant's levels check and copy power
 # read the partition run of its own variant.
 own_checks &
 run_step ofe_strip-func signoff run -j $jobs $record signoff/ofe_strip.toml --out $out/ofe_strip-func &
 wait_both
-run_step ofe_strip-shift signoff run -j $jobs $record signoff/ofe_strip.toml -D ir=shift --out $out/ofe_strip-shift
+run_step ofe_strip-shift signoff run -j $top_jobs $record signoff/ofe_strip.toml -D ir=shift --out $out/ofe_strip-shift
 run_step ofe_top-func signoff run -j $top_jobs $record signoff/ofe_top.toml --out $out/ofe_top-func
 run_step ofe_top-shift signoff run -j $top_jobs $record signoff/ofe_top.toml -D ir=shift --out $out/ofe_top-shift
 
