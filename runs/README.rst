@@ -100,6 +100,8 @@ run                            commit     started (UTC)         wall      strip 
 :doc:`release <r18_release>`   6d23ea8    2026-12-22 17:56      1 h 49    PASS       PASS       PASS       PASS       all five pass
 :doc:`rec. <r23_hold_cells>`   8cac749    2026-12-22 23:42      stopped   PASS       PASS       FAIL (2)   stopped    five pass; check-levels found no
                                                                                                                        shift report
+:doc:`rec. <r23_hold_cells>`   773f873    2026-12-23 05:39      stopped   PASS       PASS       PASS           stopped    five pass (3); check-levels not
+                                                                                     (4)                               reached
 =============================  =========  ====================  ========  =========  =========  =========  =========  ==================================
 
 (1) The copies counted at the partition's shift power in the top's
@@ -107,3 +109,9 @@ functional drop; see the record.
 
 (2) r27: a port without buffer and setup 0.3 ps short at SS; the record
 run was stopped after it and r29 replaces r27.
+
+(3) The m02 measurement and a dry run of the CI check ran beside parts of
+it; the machine (Xeon at 2.0 GHz) ran the partition's runs at 73 and 74
+minutes against 31 in the record run of 8cac749.
+
+(4) Stopped at the end of the working session: ``ofe_top-shift`` was stopped at its start, since it would have run past the session (``ofe_top-func`` took 2 h 18 min).

@@ -360,3 +360,38 @@ FF on ``s_prior_tdata[49]``, the worst over every mode and corner; 1.0
 held +12.9 and +5.7 ps. The
 power check alone read 334.88 mW. r31's cell area (flow) is 3,871 um2,
 34 um2 over r29, from 429 more hold cells.
+
+Record run of make signoff (773f873)
+------------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` ran from a clean clone of 773f873 with an
+empty ``build/`` (a link to a new folder under /var/cache), started
+2026-12-23 05:39:45 UTC on a machine of 15 cores (Xeon at 2.0 GHz) and
+47 GB with no swap. For its first 45 minutes the measurement m02
+(:doc:`m02_top_scan_order`, four top flows of four threads each, two at a
+time) ran beside it, and from 07:05 to 07:30 a dry run of the CI check
+(eight jobs); both slowed the steps that ran then.
+
+STEPS_TABLE
+
+* The layouts rebuilt to the bit: partition netlist prefix 991ef56637ee
+  (r23) and top c1d96d140ae7 (r31), as in the working builds.
+* Both partition configurations passed, 28 checks each, record N/A (16
+  figures written to ``runs/signoff.csv``), with r23's figures of the
+  record run of 8cac749 to the digit: setup +13.6 ps at SS, hold +12.3 ps
+  at FF, 69.97 mW and 2.29 mV (0.363%) in func, 16.77 mW and 0.51 mV
+  (0.080%) in shift, 32,020 drc markers in the same 11 unjudged rules.
+  Excerpts: ``runs/excerpts/r31_record_strip_*.txt``.
+* The partition's runs took 73 and 74 minutes, against 31 in the record
+  run of 8cac749, where both ran side by side on a faster machine; the
+  partition's shift run had the machine to itself on 7 jobs for most of
+  its time, with 8 cores idle.
+* Flat timing (r23 and r31): setup +10.9 ps at SS in func and capture
+  (inside each copy, ``u_bilinear.upper[0]`` to ``u_bilinear.top[18]``;
+  the partition's own sign-off reads +13.6 ps), hold +6.4 ps at FF on ``s_prior_tdata[49]``; all 56 head
+  and tail hops timed in shift at SS and FF (worst hold +135.6 ps at SS,
+  +69.3 ps at FF). Shift phases at the copies' pins 342.0, 318.5, 317.2 and
+  345.5 ps at SS (spread 28.4 ps); hop hold windows 1,229.7 to 3,769.9 ps.
+  Scan flush, four-state reset and the targets check passed.
+
+TOP_RESULTS

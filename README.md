@@ -8,7 +8,7 @@ leaves as 2x2 blocks of 32 bits and returns one frame later as the prior. The
 block is hierarchical: the top `ofe_top` holds four copies `u_strip0` to
 `u_strip3` of one hardened strip partition `ofe_strip`, 30 SRAM macros in all.
 
-![routed top with its four copies, layout r29](doc/images/ofe_top_routed.png)
+![routed top with its four copies, layout r31](doc/images/ofe_top_routed.png)
 
 Release 1.0 is **signed off**: the release run of `make signoff`, from a
 clean checkout at commit 6d23ea8 on 2026-12-22 (wall time 1 h 49 min),
@@ -20,17 +20,15 @@ Release 1.1, hold cells and power of the partition, is **in progress and
 not signed off** (section Release 1.1). This commit builds its layouts: the
 partition r23, whose scan chains are stitched again in clock-tree order
 after the tree and whose hold repair may use the library's delay cells, and
-the top r29 on it. The partition r23 passed sign-off in both variants in
-the record run of commit 8cac749; the top r29, the fix of that run's
-top failure, passed every check of both top variants in runs of its own
-but the record comparison, and holds at FF by only +1.3 ps (below). `VERSION` still
-reads 1.0.
+the top r31 on it. Its record run of `make signoff` (commit 773f873,
+`SIGNOFF_RECORD=1`, from a clean clone) rebuilt both layouts to the bit and
+passed `ofe_strip-func`, `ofe_strip-shift` and `ofe_top-func` (SIGNOFF PASS each) and the project's five checks; it was stopped at the start of `ofe_top-shift`, which on this machine would have run past the working session. `runs/signoff.csv` holds the figures of the three finished runs; its `ofe_top-shift` rows are older. `VERSION` still reads 1.0.
 
 The specification is in `doc/` (start with `doc/plan.rst`), the runs in
 `runs/` (1.1's in `runs/r23_hold_cells.rst`, 1.0's in
 `runs/r18_release.rst`), the integration notes in `doc/integration.rst`, and
 the tools that run each step in `tools/README.rst`. The layout pictures are
-drawn by `make pictures` from r23 and r29.
+drawn by `make pictures` from r23 and r31.
 
 ## Targets and results
 
@@ -92,92 +90,86 @@ What changed from 1.0 (run record `runs/r23_hold_cells.rst`):
 - The top keeps 1.0's hold repair with buffers: with the delay cells (r25)
   it had 2,127 fewer hold cells but lost setup at SS on the prior stream's
   inputs. Its memories' clock pins get 8 ps more hold margin in the routed
-  repair, the registers behind its data inputs 15 ps more setup margin, and
-  a buffer that stands for a port buffer is kept from repair (r29).
+  repair, and a buffer that stands for a port buffer is kept from repair
+  (r29).
+- The top's routed repair corrects for the port reference register that
+  its constraints picked before any wire was routed (G6): after detailed
+  routing it extracts, reads the reference of each clock's inputs, and
+  gives the registers behind those inputs the gap to the registers near the
+  routed mean arrival as more hold and setup uncertainty (10.9 ps of hold
+  for `core_clk`), with a 5 ps setup guard; paths between `core_clk` and
+  `axil_clk` get 10 ps more setup margin; `make timing-top` reads the SPEF
+  before the constraints (r31, `flow/ofe_top/route.tcl`,
+  `flow/ofe_top/steps.tcl`, now hashed into the top's stages: G7).
+- The top's own four chains stay stitched by location: re-stitched in
+  clock-tree order through the whole top flow (m02,
+  `runs/m02_top_scan_order.rst`) they had 709 fewer hold cells (208 instead
+  of 984 on hops), but setup and design repair added 1,041 buffers, and the
+  cell area fell by 6 um2 only.
 - Each top variant reads the partition's run of its own variant as the
   copies' report, so the copies' power and the levels check follow the
   layout; the typed copy power is gone, and `scripts/check_levels.py`
   checks which report each top variant read (step `check-levels`).
 - `make signoff` gives each sign-off run the machine to itself and samples
   the machine's memory through the run (`build/signoff/memory.txt`).
-- The review of 1.0's release check and of this work is entered as G1 to G5
+- The review of 1.0's release check and of this work is entered as G1 to G7
   in `doc/design_review.rst`.
 
 Before and after. 1.0's figures are from its release run (6d23ea8) and the
-flow's logs of r12 and r18; 1.1's partition figures from the record run of
-8cac749 (r23); the top's from the flow of r29 (5052926) and, where marked,
-from the sign-off runs of r29 described below. Hold cells, hops, wire
-length and overflow are counted by `make layout-figures`.
+flow's logs of r12 and r18; 1.1's from the record run of 773f873 (r23 and
+r31) where a row or cell says sign-off, else from the flow of r31 at
+2ef6c15. Hold cells, hops, wire length and overflow are counted by `make
+layout-figures` on the record run's layouts. The top's shift power and drop were not run on r31.
 
-| figure | partition 1.0 (r12) | partition 1.1 (r23) | top 1.0 (r18) | top 1.1 (r29) |
+| figure | partition 1.0 (r12) | partition 1.1 (r23) | top 1.0 (r18) | top 1.1 (r31) |
 |---|---|---|---|---|
-| hold cells, all | 6,661 (520 um2) | 2,430 (160 um2) | 7,652 (624 um2) | 6,153 (491 um2) |
-| hold cells on scan hops | 4,312 | 103 | 915 | 878 |
-| placed cells (sign-off) | 70,433 | 66,247 | 24,535 | 22,664 (sign-off) |
-| cell area (sign-off) | 11,778 um2 | 11,407 um2 | 3,452 um2 | 3,310 um2 (sign-off) |
-| routed wire length | 419,150 um | 432,203 um | 503,402 um | 493,836 um |
+| hold cells, all | 6,661 (520 um2) | 2,430 (160 um2) | 7,652 (624 um2) | 6,582 (526 um2) |
+| hold cells on scan hops | 4,312 | 103 | 915 | 984 |
+| placed cells (sign-off) | 70,433 | 66,247 | 24,535 | 23,079 (sign-off) |
+| cell area (sign-off) | 11,778 um2 | 11,407 um2 | 3,452 um2 | 3,344 um2 (sign-off) |
+| routed wire length | 419,150 um | 432,203 um | 503,402 um | 494,471 um |
 | global route overflow | 0 | 0 | 0 | 0 |
-| setup WNS at SS (sign-off) | +11.9 ps | +13.6 ps | +12.9 ps | +11.2 ps (sign-off) |
-| hold WNS at FF (sign-off) | +9.3 ps | +12.3 ps | +5.7 ps | +1.3 ps (sign-off), prior-stream inputs |
-| power, func, at SS | 70.20 mW | 69.97 mW | 335.9 mW | 334.85 mW (sign-off) |
-| power, shift | 17.15 mW | 16.77 mW | 78.6 mW | 76.98 mW (sign-off) |
-| static drop, func (VDD) | 2.29 mV (0.363%) | 2.29 mV (0.363%) | 9.75 mV (1.548%) | 9.71 mV (1.542%) (sign-off) |
-| static drop, shift (VDD) | 0.52 mV (0.083%) | 0.51 mV (0.080%) | 2.39 mV (0.379%) | 2.33 mV (0.370%) (sign-off) |
+| setup WNS at SS (sign-off) | +11.9 ps | +13.6 ps | +12.9 ps | +18.4 ps (sign-off) |
+| hold WNS at FF (sign-off) | +9.3 ps | +12.3 ps | +5.7 ps | +6.2 ps (sign-off), prior-stream inputs |
+| power, func, at SS (sign-off) | 70.20 mW | 69.97 mW | 335.9 mW | 334.88 mW (sign-off) |
+| power, shift (sign-off) | 17.15 mW | 16.77 mW | 78.6 mW | not run on r31 |
+| static drop, func, VDD (sign-off) | 2.29 mV (0.363%) | 2.29 mV (0.363%) | 9.75 mV (1.548%) | 9.71 mV (1.542%) (sign-off) |
+| static drop, shift, VDD (sign-off) | 0.52 mV (0.083%) | 0.51 mV (0.080%) | 2.39 mV (0.379%) | not run on r31 |
 
 The job's targets: routed hold cells in the partition at most 3,330 (2,430)
 and fewer than 500 on scan hops (103): met. The partition's functional
 power below 70.2 mW: met by 0.24 mW (69.97 mW). The scan-input nets are
 longer (half-perimeter 99.5 mm against 76.2 mm in r12), and the flops' QN
 outputs that drive them toggle with the data; that is a likely reason the
-saving is small, not measured apart. The
-top's below 335.9 mW: met by 1.1 mW (334.85 mW, sign-off of r29, with each copy at the partition's own 69.97 mW). The partition's static drop in func
-is unchanged to the digit: its worst point is a memory's pin, whose power
-is the limits' figure.
+saving is small, not measured apart. The top's below 335.9 mW:
+met by 1.0 mW (334.88 mW, each copy at the partition's own 69.97 mW). The partition's static drop in func is unchanged to
+the digit: its worst point is a memory's pin, whose power is the limits'
+figure. The top's hold cells on its own hops rose from 915 to 984: its
+chains are stitched as in 1.0, and m02 found that stitching them in
+clock-tree order does not pay as the flow stands (above).
 
-Runs of `make signoff` for 1.1 (`runs/r23_hold_cells.rst`):
+Margins against 1.0: the top's setup at SS and hold at FF, which had moved
+to +11.2 and +1.3 ps in r29, are back above 1.0's in r31 (+18.4 ps and +6.2 ps, against 1.0's +12.9 and +5.7 ps);
+the partition's all improved or held.
 
-- Record run, commit 8cac749, 2026-12-22 23:42 UTC, `SIGNOFF_RECORD=1`:
-  layouts 246 s, the project's five checks pass, `ofe_strip-func` and
-  `ofe_strip-shift` SIGNOFF PASS (about 31 minutes each, side by side),
-  `ofe_top-func` on r27 SIGNOFF FAIL on a port with no buffer
-  (`m_post_tready`) and setup 0.3 ps short at SS on a prior-stream input,
-  where the flow read +11.0 ps; the run was stopped there. Its figures
-  were not committed. r29 (5052926) fixes both.
-- r29's own sign-off runs, both top variants side by side on 7 cores each
-  without `--record`, in the record run's clone against its partition
-  reports (2026-12-23 01:47 to 02:55 UTC, swap on as a guard, peak 43.1 GB
-  with 0.7 GB of swap): every check passed but `record` in both, which
-  compared with that clone's `runs/signoff.csv` (r27's and 1.0's top
-  figures; r29's cell area and shift power lie outside its 2% bands). The
-  port buffer and the prior-stream setup pass; `check_levels.py` passes.
-  Excerpts: `runs/excerpts/r29_verify_top_*.txt`.
+Runs of `make signoff` for 1.1 (steps, times and verdicts in
+`runs/r23_hold_cells.rst` and the table in `runs/README.rst`):
 
-Margins that moved against 1.0, and why (both open): the top's hold at FF,
-+5.7 to +1.3 ps, on the prior stream's inputs, since the setup margin that
-r29 gives their registers made the routed repair take hold padding off
-them, and sign-off's port reference register stands apart from the flow's
-(`runs/r23_hold_cells.rst`); the top's setup at SS, +12.9 to +11.2 ps, on a
-register path. The prior-input window has to be set against the reference
-that sign-off picks at each corner before the next record run. The
-partition's margins all improved or held.
+- Record run, commit 8cac749, 2026-12-22 23:42 UTC: the partition r23
+  passed both configurations; the top r27 failed `ofe_top-func` (a port
+  without buffer, setup 0.3 ps short at SS), and the run was stopped. Its
+  figures were not committed. r29 fixed both; r29's own top runs passed but
+  held hold at FF by +1.3 ps only, and r30 and r31 found the cause (G6).
+- Record run, commit 773f873, 2026-12-23 05:39 UTC: layouts rebuilt to the bit (685 s), the five checks pass, `ofe_strip-func` PASS (73 min), `ofe_strip-shift` PASS (74 min), `ofe_top-func` PASS (2 h 18 min); stopped at the start of `ofe_top-shift`. Excerpts: `runs/excerpts/r31_record_*.txt`.
 
-`signoff/pending` holds three rows of the project's own for these open
-items (keys `release-1.1:*`); they let no sign-off check through.
+`signoff/pending` holds one row of the project's own (`release-1.1:record`): the top's shift rows of `runs/signoff.csv` are not yet from r31. It lets no sign-off check through.
 
-Still to do for 1.1: one `make signoff` with `SIGNOFF_RECORD=1` from a clean
-checkout, whose `runs/signoff.csv` is committed; the release run without it
-(record compared); `make handoff`, the IR maps and the integration notes from
-the release run; `VERSION` 1.1. At the record run's step times a whole `make
-signoff` with one sign-off run at a time takes about 3 h 15 min, so these two
-runs do not fit in one working session.
+Still to do for 1.1: a record run of `ofe_top-shift` on r31; the release run without `SIGNOFF_RECORD` (record compared); `make handoff`, the IR maps and the integration notes from the release run; `VERSION` 1.1.
 
-What `make signoff` needs: 15 cores and the machine's 47 GB, no swap. Each
+What `make signoff` needs: 15 cores and the machine's 47 GB, no swap; each
 sign-off run has the machine to itself, the project's checks beside the
-partition's functional run. Measured in the record run: the partition's two
-runs side by side with the project's checks took the machine past 47 GB
-(swap switched on as a guard, 3.1 GB used), and the top's functional run
-alone on 12 cores peaked at 26.1 GB; the schedule of one run at a time has
-not yet been measured in a whole run.
+partition's functional run. In the record run of 773f873 memory peaked at
+32.4 GB in use (06:01 UTC, with the m02 measurement beside it; no swap). Its wall time on this machine (Xeon at 2.0 GHz): the four sign-off runs took 73 min, 74 min, 2 h 18 min and (estimated from the last) about 2 h 18 min, so a whole `make signoff` takes about 6 h 45 min here, longer than a working session.
 
 ## Release 1.0
 
@@ -255,9 +247,11 @@ Open, and not checked:
   from a signed-off run.
 - The chains in clock-tree order and the delay cells, measured in m01
   (`runs/m01_scan_hold_cells.rst`), are adopted in the partition for 1.1;
-  the top's own four chains stay stitched by location (the upper bound of
-  the saving is r18's 915 hold cells on its hops), and its hold repair
-  keeps to buffers.
+  the top's own four chains stay stitched by location, since in m02
+  (`runs/m02_top_scan_order.rst`) the re-stitch saved 709 hold cells and
+  setup and design repair spent 1,041 buffers against them, and the top's
+  hold repair keeps to buffers. An ECO stage that repairs only the nets
+  over its threshold would change that balance; it was not tried.
 - drc at both levels notes markers in 11 to 13 rules that sign-off does not
   judge; their counts by rule and the structures that draw them are in
   `runs/r23_hold_cells.rst`. The top's `V7.M8.AUX.2` (605,696 markers)
@@ -269,9 +263,14 @@ Noticed and left alone:
 
 - The flow's timing and sign-off's can choose different registers as the
   port reference (`at_mean_arrival` picks the register nearest the mean
-  arrival on each tool's own extraction); for r27 the two stood 7.3 ps
-  apart in the tree. r29 covers it with setup margin on the input
-  registers; the flow does not read sign-off's choice.
+  arrival on each tool's own extraction). r31's routed repair measures the
+  spread of the registers near the mean on its own extraction and adds it
+  as uncertainty (G6); it does not read sign-off's choice, and the flow's
+  extraction read a crossing path 6.9 ps better than sign-off's (r29).
+- The top's ECO stage calls the whole design repair when one check on the
+  test pins' trees is over 90% of its limit, and that repair also sharpens
+  every net into or over the copies (about 770 buffers in m02, none in
+  r31, where no check was over).
 - The capture-mode setup stage (`flow/ofe_top/testsetup.tcl`) times SS
   alone, so its sizing cannot see hold at FF (r28 broke a scan hop's hold
   by 2.4 ps with a margin of 25 ps); at its margin of 10 ps it sized nothing
