@@ -156,9 +156,9 @@ Temporal difference
 ~~~~~~~~~~~~~~~~~~~
 
 The prediction for pixel ``(x, y)`` is the block in the prediction field at
-window block ``x >> 1`` and block row ``y >> 1`` (a hole reads as above). With
-its motion ``(up, vp)`` the previous frame is sampled at ``x - up/64`` and
-``y - vp/64``::
+window block ``x >> 1`` and block row ``y >> 1`` (a hole reads as above, and
+so does a window block outside the field). With its motion ``(up, vp)`` the
+previous frame is sampled at ``x - up/64`` and ``y - vp/64``::
 
     xs = 64 * x - up           ys = 64 * y - vp
     x0 = xs >> 6, fx = xs & 63  y0 = ys >> 6, fy = ys & 63

@@ -187,16 +187,18 @@ register reset     ``axil_rst_n``                               axil_clk       9
 =================  ===========================================  =============  ==============  ========
 
 In shift the streams and the register port keep their functional budgets on
-the shift clocks. In func both resets are asynchronous: each may change at
-any time, and the wire from its pin to the first stage of its synchronizer
-is held to one period of its clock (943 and 1,886 ps), with no hold check.
+the shift clocks. In func both resets are asynchronous. Each may change at
+any time, held low for at least six cycles of its clock, and the wire from
+its pin to the first stage of its synchronizer is held to one period of its
+clock (943 and 1,886 ps), with no hold check.
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``axil_rst_n`` the register bank, each
-through a two-flop synchronizer on its own clock, and either may be
-asserted and released at any time and without the other. What each does
+through a two-flop synchronizer on its own clock. Either may be asserted
+and released at any time and without the other, and each must be held low
+for at least six cycles of its clock. What each does
 alone, and what the ports show meanwhile, is given in :doc:`interface`,
 section Resets (Core reset alone and Register reset alone). After a core
 reset the fabric must restart both input streams with a ``tuser`` beat. In

@@ -88,10 +88,10 @@ Frame start and end
 A frame starts when both input streams present a ``tuser`` beat, the previous
 frame has finished and the enable bit is set. Both beats are then taken in one
 cycle, and the register shadows are loaded in that cycle. Until then a
-``tuser`` beat waits in the input register of its stream, and the other stream
-keeps its ``tready`` low. A beat without ``tuser`` that arrives while no frame
-is in flight is accepted and dropped. A frame has finished when its last
-posterior beat has been sent.
+``tuser`` beat waits at the head of its stream and holds back the beats behind
+it. A beat without ``tuser`` that arrives while no frame is in flight is
+accepted and dropped. A frame has finished when its last posterior beat has
+been sent.
 
 So the pixel and prior streams always start a frame together, whatever the
 order and distance of their first beats, and a core reset between them
@@ -107,9 +107,10 @@ frame is the same whatever the stalls on any stream.
 Registers
 ---------
 
-The registers are on ``axil_clk``. Addresses are byte addresses; accesses are
-32 bits wide. An unmapped address reads zero and ignores writes. Every
-response is OKAY.
+The registers are on ``axil_clk``. Addresses are byte addresses, and accesses
+are 32 bits wide. An unmapped address reads zero and ignores writes, and an
+address that is not a multiple of four is unmapped. Bits outside the listed
+fields read zero and ignore writes. Every response is OKAY.
 
 =======  ===============  ======  ===========  ===========================================
 offset   name             access  reset        fields
@@ -132,6 +133,8 @@ offset   name             access  reset        fields
 =======  ===============  ======  ===========  ===========================================
 
 FRAME_HEIGHT takes effect as ``min(max(value, 8), 1080)`` with bit 0 cleared.
+MEAS_NOISE and PROCESS_NOISE must not be negative, because a negative value
+can make the divisor of the Kalman gain zero.
 FRAME_CYCLES counts from the cycle in which the frame started to the cycle in
 which its last posterior beat was sent, both included. BUSY is set while a frame
 is in flight. FRAME_DONE is set when a frame finishes, and ``irq`` is
@@ -147,9 +150,10 @@ balancing the streams.
 
 Bit ``k`` of COPY_BUSY is set when copy ``k`` takes the first window beat of a
 frame, which is more than 240 core cycles after BUSY is set, and reads one
-until the read at which bit ``k`` of COPY_DONE first reads one. The four bits
-rise and fall at different times. Between frames COPY_BUSY reads zero once
-COPY_DONE reads 0xF, unless the next frame has already reached a copy.
+until the read at which bit ``k`` of COPY_DONE first reads one, which shows it
+zero. The four bits rise and fall at different times. Between frames COPY_BUSY
+reads zero once COPY_DONE reads 0xF, unless the next frame has already reached
+a copy.
 
 Bit ``k`` of COPY_DONE is set once copy ``k`` has handed the last posterior
 word of the frame to the merge and has processed the last column of the
@@ -161,12 +165,13 @@ reads zero. Software that needs all four copies waits until COPY_DONE reads
 accepts the write, the bit stays set. Clearing FRAME_DONE does not clear
 COPY_DONE, and writes to COPY_BUSY and to STALL_CYCLES are ignored.
 
-The STALL_CYCLES register of copy ``k`` (offset ``0x2C + 4k``) counts the core
-cycles in which copy ``k`` was in stream row 6 or later of a frame and could
-not issue its next column (the partition's ``stat_stall``). It changes only
-while bit ``k`` of COPY_BUSY reads one, and it holds at 0xFFFFFFFF (about 4 s
-of stalls) until the next core reset. The four counts are read at different
-edges and do not form a snapshot. FRAME_COUNT and FRAME_CYCLES wrap.
+The STALL_CYCLES register of copy ``k`` (offset ``0x2C + 4k``) counts every
+core cycle from stream row 6 of a frame on in which copy ``k`` issued no
+column, whatever held it, a window beat that has not arrived included (the
+partition's ``stat_stall``). It changes only while bit ``k`` of COPY_BUSY reads
+one, and it holds at 0xFFFFFFFF (about 4 s of stalls) until the next core
+reset. The four counts are read at different edges and do not form a snapshot.
+FRAME_COUNT and FRAME_CYCLES wrap.
 
 The reset column gives the values after both resets. BUSY, COPY_BUSY,
 FRAME_COUNT, FRAME_CYCLES and STALL_CYCLES follow the core reset only. ID is
@@ -199,9 +204,14 @@ Resets
 ------
 
 ``rst_n`` and ``axil_rst_n`` are each synchronized to their clock by two flops,
-and act for as long as they are low plus the synchronizer's two cycles. A core
-reset acts for at least four core cycles inside the block, however short the
-pulse at the pin.
+and each must be held low for at least six cycles of that clock. A reset
+reaches the logic four cycles after the first rising edge that sees the pin
+low. A register reset leaves the logic four register cycles after the first
+rising edge that sees the pin high. A core reset is stretched so that it acts
+for at least four core cycles, and leaves the logic seven core cycles after
+that edge. Until the reset arrives, the ports work as before it. After a
+shorter pulse, a ready or valid output can still be high in the first cycles
+after the pin rises, and a pulse that covers no rising edge is missed.
 
 Core reset alone
   Every core-domain pipeline, buffer and counter is emptied, and the frame in
@@ -276,14 +286,14 @@ port                    dir    width  description
 ``xl_rx_valid``         in     1
 ``xl_rx_credit``        out    1      one receive buffer entry freed
 ``xr_*``                both          as ``xl_*``, to and from the right neighbour
-``cfg_frame_height``    in     11     shadow of FRAME_HEIGHT, as it takes effect
-``cfg_det_threshold``   in     19
-``cfg_meas_noise``      in     19
-``cfg_process_noise``   in     19
-``cfg_hole_var``        in     8
+``cfg_frame_height``    in     11     shadow of FRAME_HEIGHT as it takes effect, constant from the frame's first window or prior beat to its last post word (the top changes the shadows only at a frame start)
+``cfg_det_threshold``   in     19     shadow of DET_THRESHOLD, constant as ``cfg_frame_height``
+``cfg_meas_noise``      in     19     shadow of MEAS_NOISE, constant as ``cfg_frame_height``
+``cfg_process_noise``   in     19     shadow of PROCESS_NOISE, constant as ``cfg_frame_height``
+``cfg_hole_var``        in     8      shadow of HOLE_VAR, constant as ``cfg_frame_height``
 ``stat_busy``           out    1      a frame is in flight in the copy
 ``stat_frame_done``     out    1      one-cycle pulse one cycle after the later of the last post word's hand-over and the frame's last column
-``stat_stall``          out    1      a row pass is running and no column was issued
+``stat_stall``          out    1      high in each cycle from stream row 6 on in which the copy issued no column, whatever held it, a window beat that has not arrived included
 ======================  =====  =====  ==================================================
 
 Window stream
@@ -298,7 +308,8 @@ Prior walks
 
 Posterior words
   For each output row the copy sends 60 words, each holding four half-blocks
-  of its own blocks in order, rows in order.
+  of its own blocks in order, rows in order. Word ``i`` holds block ``4i + m``
+  of the copy in bits ``32m + 31`` to ``32m``, as in the posterior stream.
 
 Exchange entries
   ==========  =====================================================================
@@ -307,8 +318,10 @@ Exchange entries
   53:52       kind: 1 entry, 2 end of first walk, 3 end of second walk
   51:42       destination block row; for a marker, the source block row
   41:32       destination image block column (0 to 959); zero for a marker
-  31:0        block (saturated motion and code)
+  31:0        block (saturated motion and code); zero for a marker
   ==========  =====================================================================
+
+  No entry is sent whose destination row lies outside the field.
 
   The link is credit-based: a sender holds one credit for each free entry of
   the receiver's buffer (the depth is given in the specification) and spends

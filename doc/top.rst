@@ -186,10 +186,15 @@ Resets and clocks
 
 Each reset pin passes through ``ofe_sync`` on its own clock. In test mode the
 pin drives the tree directly. The core tree has a root register and one leaf
-register for each copy and for each group of top units. The register tree
-has a root and one leaf. A core reset therefore reaches the logic four core
-cycles after the pin, and a register reset four register clock cycles after
-its pin. Both last as long as the pin is low.
+register for each copy and for each group of top units. The root is held
+low for three cycles after the synchronizer releases, so that every core
+reset acts for at least four core cycles. The register tree has a root and
+one leaf. A register reset therefore acts in the logic from four register
+clock cycles after the pin falls until four cycles after it rises, and a core
+reset in the top's units from four core cycles after the pin falls until
+seven cycles after it rises. Each copy registers its reset twice more
+(``ofe_strip``), so the core reset reaches the copies' units two cycles later
+at both ends.
 
 Copy 0 and the top's core-domain flops run on ``clk``. Copies 1 to 3 are clocked through
 ``ofe_clock_mux``, which selects ``scan_clk1`` to ``scan_clk3`` while
